@@ -13,3 +13,8 @@ FOURSTATE_SIM = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -f $
 # sourced by the flow's scripts
 export PLACE_SETTINGS = tools/place_settings.tcl
 export CONGESTION_REPORT = tools/congestion.tcl
+
+# The router's own settings for the clock tree and routing, and its GDS writer
+export CLOCK_SETTINGS = tools/clock_settings.tcl
+export ROUTE_SETTINGS = tools/route_settings.tcl
+export GDS_WRITER = tools/gds.tcl
