@@ -1,4 +1,4 @@
-// Root clock gate of one slice
+// Clock gate with a test enable
 module mactx_clock_gate (
     input  logic clk,
     input  logic enable,

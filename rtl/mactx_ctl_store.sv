@@ -39,21 +39,32 @@ module mactx_ctl_store
   logic [2:0]   beat;
   logic [479:0] frame;
 
+  // A beat has a clock gate for every 16 registers, a leaf cluster of the clock tree,
+  // so that the gates stand at the leaf level and ctl_valid from the pin is timed
+  // against a clock edge as late as the registers' own.
+  localparam int GATE_WIDTH = 16;
+
   for (genvar index = 0; index < CTL_BEATS; index++) begin : g_beat
     localparam int WIDTH = index < CTL_BEATS - 1 ? 64 : 32;
 
-    logic             beat_clk;
+    logic             load;
     logic [WIDTH-1:0] beat_data;
 
-    mactx_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (ctl_valid && beat == 3'(index)),
-        .scan_en   (scan_en),
-        .clk_gated (beat_clk)
-    );
+    assign load = ctl_valid && beat == 3'(index);
 
-    always_ff @(posedge beat_clk) begin
-      beat_data <= ctl_data[WIDTH-1:0];
+    for (genvar part = 0; part < WIDTH / GATE_WIDTH; part++) begin : g_part
+      logic part_clk;
+
+      mactx_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (load),
+          .scan_en   (scan_en),
+          .clk_gated (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        beat_data[GATE_WIDTH * part +: GATE_WIDTH] <= ctl_data[GATE_WIDTH * part +: GATE_WIDTH];
+      end
     end
 
     assign frame[64 * index +: WIDTH] = beat_data;

@@ -76,20 +76,32 @@ module mactx_write_buffer
     end
   end
 
-  // Entry data, one clock gate an entry
+  // Entry data
+  // Each entry has a clock gate for every 16 registers, the size of a leaf cluster
+  // of the clock tree. A gate then sits at the leaf level, about as late as its
+  // registers, and the enable that comes from the egress pins is timed against
+  // that edge and not one 200 ps earlier at the root of a 1,024-register branch.
+  localparam int GATE_WIDTH = 16;
+
   for (genvar entry = 0; entry < WB_WORDS; entry++) begin : g_entry
-    logic          entry_clk;
+    logic          load;
     logic [1023:0] data;
 
-    mactx_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (word_accept && free_entry[entry]),
-        .scan_en   (scan_en),
-        .clk_gated (entry_clk)
-    );
+    assign load = word_accept && free_entry[entry];
 
-    always_ff @(posedge entry_clk) begin
-      data <= word_data;
+    for (genvar part = 0; part < 1024 / GATE_WIDTH; part++) begin : g_part
+      logic part_clk;
+
+      mactx_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (load),
+          .scan_en   (scan_en),
+          .clk_gated (part_clk)
+      );
+
+      always_ff @(posedge part_clk) begin
+        data[GATE_WIDTH * part +: GATE_WIDTH] <= word_data[GATE_WIDTH * part +: GATE_WIDTH];
+      end
     end
 
     assign entry_data[entry] = data;
