@@ -43,6 +43,8 @@ module mactx_classify
     output logic [63:0]     wr_ptr,
     output logic [15:0]     space_now,
     output logic [15:0]     space_after_one,
+    output logic [15:0]     space_one_freed,
+    output logic [15:0]     space_two_freed,
     output logic            busy,
     output logic            format_error,
     output logic            word_dropped
@@ -368,11 +370,14 @@ module mactx_classify
   end
 
   // Room for egr_space
-  // The counts after this edge, with this cycle's release and word in them.
+  // The counts after this edge, with this cycle's release and word in them,
+  // and the same with one or two words more released in the next cycle.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       space_now[port]       = port_count_next[port] <= 4'd5;
       space_after_one[port] = port_count_next[port] <= 4'd4;
+      space_one_freed[port] = port_count_next[port] <= 4'd6;
+      space_two_freed[port] = port_count_next[port] <= 4'd7;
     end
   end
 

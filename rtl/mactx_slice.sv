@@ -78,6 +78,11 @@ module mactx_slice #(
   logic             datapath_ready;
   logic [15:0]      space_now;
   logic [15:0]      space_after_one;
+  logic [15:0]      space_one_freed;
+  logic [15:0]      space_two_freed;
+  logic             rel_valid;
+  logic [3:0]       rel_port;
+  logic [1:0]       rel_count;
   logic [15:0]      accept_mask;
   logic [15:0]      removing;
   logic             slot_valid;
@@ -109,6 +114,11 @@ module mactx_slice #(
       .datapath_ready     (datapath_ready),
       .space_now          (space_now),
       .space_after_one    (space_after_one),
+      .space_one_freed    (space_one_freed),
+      .space_two_freed    (space_two_freed),
+      .rel_valid          (rel_valid),
+      .rel_port           (rel_port),
+      .rel_count          (rel_count),
       .accept_mask        (accept_mask),
       .removing           (removing),
       .pcs_ready          (pcs_ready),
@@ -175,9 +185,6 @@ module mactx_slice #(
   logic [3:0]      word_port;
   logic [2:0]      word_index;
   logic [SUMW-1:0] word_summary;
-  logic            rel_valid;
-  logic [3:0]      rel_port;
-  logic [1:0]      rel_count;
   logic            flush_valid;
   logic [3:0]      flush_port;
   logic [63:0]     wr_ptr;
@@ -210,6 +217,8 @@ module mactx_slice #(
       .wr_ptr          (wr_ptr),
       .space_now       (space_now),
       .space_after_one (space_after_one),
+      .space_one_freed (space_one_freed),
+      .space_two_freed (space_two_freed),
       .busy            (classify_busy),
       .format_error    (format_error),
       .word_dropped    (word_dropped)

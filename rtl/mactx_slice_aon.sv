@@ -22,6 +22,11 @@ module mactx_slice_aon
     input  logic            datapath_ready,
     input  logic [15:0]     space_now,
     input  logic [15:0]     space_after_one,
+    input  logic [15:0]     space_one_freed,
+    input  logic [15:0]     space_two_freed,
+    input  logic            rel_valid,
+    input  logic [3:0]      rel_port,
+    input  logic [1:0]      rel_count,
     output logic [15:0]     accept_mask,
     output logic [15:0]     removing,
 
@@ -191,21 +196,43 @@ module mactx_slice_aon
   // Room is registered with the word accepted in this cycle already counted,
   // and the calendar masks it from the cycle after a write.
   logic [15:0] room;
+  logic [15:0] room_one_freed;
+  logic [15:0] room_two_freed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      room <= '0;
+      room           <= '0;
+      room_one_freed <= '0;
+      room_two_freed <= '0;
     end else begin
       for (int port = 0; port < PORTS; port++) begin
         if (egr_valid && egr_ready && egr_port == 4'(port)) begin
-          room[port] <= space_after_one[port];
+          room[port]           <= space_after_one[port];
+          room_one_freed[port] <= space_now[port];
+          room_two_freed[port] <= space_one_freed[port];
         end else begin
-          room[port] <= space_now[port];
+          room[port]           <= space_now[port];
+          room_one_freed[port] <= space_one_freed[port];
+          room_two_freed[port] <= space_two_freed[port];
         end
       end
     end
   end
 
-  assign egr_space = room & space_mask;
+  // A release reaches the counts at the edge after rel_valid, so room alone
+  // would show it five cycles after the slot request. The release registers
+  // are added here to keep egr_space within the interface's four cycles,
+  // because at 1x800G that cycle decides whether a frame has its 31 lanes in
+  // time.
+  logic [15:0] room_released;
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      room_released[port] = rel_valid && rel_port == 4'(port)
+                            && ((rel_count == 2'd1 && room_one_freed[port]) || (rel_count == 2'd2 && room_two_freed[port]));
+    end
+  end
+
+  assign egr_space = (room | room_released) & space_mask;
 
 endmodule
