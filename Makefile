@@ -23,10 +23,10 @@ include ci.mk
 
 all: place-slice place-top
 
-synth-slice floorplan-slice place-slice report-slice views-slice:
+synth-slice floorplan-slice place-slice report-slice cts-slice grt-slice route-slice final-slice views-slice:
 	$(MAKE) LEVEL=mactx_slice $(subst -slice,,$@)
 
-synth-top floorplan-top place-top report-top:
+synth-top floorplan-top place-top report-top cts-top grt-top route-top final-top:
 	$(MAKE) LEVEL=mactx_top $(subst -top,,$@)
 
 # Content stamps
@@ -93,13 +93,17 @@ export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan place report views image run
+.PHONY: synth floorplan place report cts grt route final views image run
 
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 place: $(LEVEL_DIR)/3_place.odb $(LEVEL_DIR)/3_place_report.txt
 report: $(LEVEL_DIR)/3_place_report.txt
-views: $(LEVEL_DIR)/3_place_report.txt $(LEVEL_DIR)/$(LEVEL).lef $(foreach c,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(c).lib)
+cts: $(LEVEL_DIR)/4_cts.odb
+grt: $(LEVEL_DIR)/5_1_grt.odb
+route: $(LEVEL_DIR)/5_2_route.odb
+final: $(LEVEL_DIR)/6_final.odb
+views: $(LEVEL_DIR)/$(VIEWS_FROM).odb $(LEVEL_DIR)/$(LEVEL).lef $(foreach c,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(c).lib)
 image: $(LEVEL_DIR)/3_place.png
 
 $(LEVEL_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) $(SDC) tools/synth.tcl $(CONFIG) $(BLOCK_VIEWS))
@@ -111,15 +115,35 @@ $(LEVEL_DIR)/2_floorplan.odb: $(call stamps,$(LEVEL_DIR)/1_synth.v $(LOAD) $(CON
 	$(PIN) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/2_floorplan.log
 
 $(LEVEL_DIR)/3_place.odb: $(call stamps,$(LEVEL_DIR)/2_floorplan.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/place.tcl flow/scan.tcl flow/padding.tcl tools/place_settings.tcl)
+        flow/place.tcl flow/links.tcl flow/scan.tcl flow/padding.tcl tools/place_settings.tcl)
 	$(PIN) $(PNR) flow/place.tcl 2>&1 | tee $(LEVEL_DIR)/3_place.log
 
 $(LEVEL_DIR)/3_place_report.txt: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/report.tcl tools/congestion.tcl)
 	$(PIN) $(PNR) flow/report.tcl 2>&1 | tee $(LEVEL_DIR)/3_report.log
 
+# Clock tree and routing: the repairs time both corners at once
+ROUTED = FLOW_CORNERS="$(ROUTE_CORNERS)" FLOW_MODE=$(ROUTE_MODE)
+ROUTE_TOOLS = $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)
+
+$(LEVEL_DIR)/4_cts.odb: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/cts.tcl flow/padding.tcl $(ROUTE_TOOLS))
+	$(ROUTED) $(PIN) $(PNR) flow/cts.tcl 2>&1 | tee $(LEVEL_DIR)/4_cts.log
+
+$(LEVEL_DIR)/5_1_grt.odb: $(call stamps,$(LEVEL_DIR)/4_cts.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/global_route.tcl flow/padding.tcl $(ROUTE_TOOLS))
+	$(ROUTED) $(PIN) $(PNR) flow/global_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_1_grt.log
+
+$(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/detail_route.tcl $(ROUTE_TOOLS))
+	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
+
+$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/final.tcl $(GDS_WRITER))
+	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
+
 # Views of a placed block: each corner's timing model in a session of its own, so that
 # no corner's delays leak into another's model
-$(LEVEL_DIR)/$(LEVEL)_%.lib: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) flow/abstract.tcl)
+$(LEVEL_DIR)/$(LEVEL)_%.lib: $(call stamps,$(LEVEL_DIR)/$(VIEWS_FROM).odb $(LOAD) $(CONFIG) flow/abstract.tcl)
 	SIGNOFF_CORNER=$* $(PIN) $(PNR) flow/abstract.tcl 2>&1 | tee $(LEVEL_DIR)/4_views_$*.log
 
 $(LEVEL_DIR)/$(LEVEL).lef: $(LEVEL_DIR)/$(LEVEL)_SS.lib

@@ -1,9 +1,11 @@
 # mactx_slice, in ps and fF
 
 set mode func
+if {[info exists ::env(FLOW_MODE)]} { set mode $::env(FLOW_MODE) }
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 set corner SS
 if {[info exists ::env(SIGNOFF_CORNER)]} { set corner $::env(SIGNOFF_CORNER) }
+if {[info exists ::env(FLOW_CORNERS)] && [llength $::env(FLOW_CORNERS)] > 1} { set corner both }
 
 # Clocks
 set period 740.7
@@ -14,8 +16,11 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Scan shift runs with scan_en held high and the functional mode with it held low.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Scan shift runs with scan_en held high and the functional mode with it held low. The
+# flow's own mode leaves it free, so that its repairs see the hold of the shift paths too.
+if {$mode ne "flow"} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -39,6 +44,13 @@ switch -glob -- $corner {
         set macro_early 0.90
         set macro_late 1.10
         set macro_check 1.10
+    }
+    both {
+        # The flow's repairs see the slow and the fast corner in one session and take the
+        # harder factor of each side.
+        set macro_early 0.71
+        set macro_late 1.40
+        set macro_check 1.40
     }
     default {
         set macro_early 0.90

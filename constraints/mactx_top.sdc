@@ -1,6 +1,7 @@
 # mactx_top, in ps and fF
 
 set mode func
+if {[info exists ::env(FLOW_MODE)]} { set mode $::env(FLOW_MODE) }
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
 
 # Clocks
@@ -17,8 +18,11 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
 # Scan shift runs with scan_en held high, which also holds the root gates open, and the
-# functional mode with it held low.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# functional mode with it held low. The flow's own mode leaves it free, so that its
+# repairs see the hold of the shift paths too.
+if {$mode ne "flow"} {
+    set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+}
 
 # On-chip variation. The slices come with a timing model for each corner.
 set_timing_derate -early -cell_delay 0.95
@@ -88,6 +92,12 @@ if {$mode eq "func"} {
     # The scan outputs are read by the tester in shift mode alone, so their value in the
     # functional mode is never used.
     set_false_path -to [get_ports scan_out*]
+}
+if {$mode eq "flow"} {
+    # As in the functional mode for setup: the flow's repairs time the long scan links to
+    # the slices for hold alone, and shift mode times them for setup at sign-off.
+    set_false_path -setup -from [get_ports scan_in*]
+    set_false_path -setup -to [get_ports scan_out*]
 }
 
 # Asynchronous resets

@@ -1,8 +1,9 @@
-# Views of the placed slice for the top: the abstract, and one timing model a session
+# Views of a block for the level above: the abstract, and one timing model a session
 
 source flow/load.tcl
 set out $::env(LEVEL_DIR)
-read_db $out/3_place.odb
+set stage $::env(VIEWS_FROM)
+read_db $out/$stage.odb
 set corner $::env(SIGNOFF_CORNER)
 
 if {$corner eq "SS"} {
@@ -10,9 +11,17 @@ if {$corner eq "SS"} {
 }
 
 # The model is written without the SDC's driving cells, which would count a port
-# buffer into every arc
+# buffer into every arc. A routed block brings its clock tree and its extracted wires.
 set ::env(SDC_FOR_MODEL) 1
-read_sdc $::env(SDC)
-source flow/settings.tcl
-estimate_parasitics -placement
+if {$stage eq "6_final"} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    source flow/settings.tcl
+    read_spef $out/final/$::env(DESIGN).spef
+} else {
+    read_sdc $::env(SDC)
+    source flow/settings.tcl
+    estimate_parasitics -placement
+}
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib

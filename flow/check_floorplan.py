@@ -205,8 +205,8 @@ def check_slice(check, layout, sizes, settings, floorplan):
         target = float(settings["CORE_UTILIZATION"])
         check.expect(abs(used - target) <= 1.0, f"utilization at the floorplan {used:.1f}% (target {target:.0f}% within a point)")
 
-    # Memories: bank 0 north and bank 1 south, groups west to east, pin edges of each pair
-    # facing a shared channel, read data towards the middle
+    # Memories: bank 0 north and bank 1 south, groups west to east, every pin edge facing
+    # west to a channel of its own
     memories = {}
     for component in layout.components:
         match = re.match(r"u_realign\.u_bank(\d)_group(\d)\.u_ram$", component[0].replace("\\", ""))
@@ -214,8 +214,8 @@ def check_slice(check, layout, sizes, settings, floorplan):
             memories[(int(match.group(1)), int(match.group(2)))] = component
     check.expect(len(memories) == 8, f"buffer memories found: {len(memories)} of 8")
     middle = (die[1] + die[3]) / 2
-    expected = {(0, 0): "FN", (0, 1): "N", (0, 2): "FN", (0, 3): "N",
-                (1, 0): "S", (1, 1): "FS", (1, 2): "S", (1, 3): "FS"}
+    expected = {(0, 0): "N", (0, 1): "N", (0, 2): "N", (0, 3): "N",
+                (1, 0): "FS", (1, 1): "FS", (1, 2): "FS", (1, 3): "FS"}
     aliases = {"FN": {"FN", "MY"}, "N": {"N", "R0"}, "S": {"S", "R180"}, "FS": {"FS", "MX"}}
     for (bank, group), component in sorted(memories.items()):
         box = box_of(component, sizes)

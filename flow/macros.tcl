@@ -34,32 +34,29 @@ if {$::env(DESIGN) eq "mactx_slice"} {
 
     # Two rows of four in the middle section. Bank 0 (even words) runs along the north
     # edge and bank 1 along the south, groups 0 to 3 from west to east, as the lanes run.
-    # Groups 0 and 2 are mirrored so that each pair turns its pin edge to a shared channel,
-    # and both rows turn their read data pins towards the band between them.
+    # Every memory turns its pin edge west, to a channel of its own: the write data come
+    # from the west, and each channel then carries the nets of one lane group alone, half
+    # of what a shared channel between a facing pair had to take.
     set channel $::env(MACRO_PIN_CHANNEL)
-    set section [expr {4 * $width + 2 * $channel + 2 * $halo}]
-    set section_x [on_grid [expr {($core_lx + $core_ux - $section) / 2}] 0.432]
-    set offsets [list 0 [expr {$width + $channel}] [expr {2 * $width + $channel + 2 * $halo}] \
-        [expr {3 * $width + 2 * $channel + 2 * $halo}]]
+    set pitch [expr {$width + $channel}]
+    set section [expr {4 * $width + 3 * $channel}]
+    set section_x [on_grid [expr {($core_lx + $core_ux - $section + $channel) / 2}] 0.432]
     set north_y [expr {$core_ly + [on_grid [expr {$core_uy - $core_ly - $height}] 2.16]}]
     foreach inst $memories {
         regexp {u_bank(\d)_group(\d)} [$inst getName] -> bank group
-        set x [on_grid [expr {$section_x + [lindex $offsets $group]}] 0.054]
+        set x [on_grid [expr {$section_x + $group * $pitch}] 0.054]
         if {$bank == 0} {
-            set y $north_y
-            set orient [expr {$group % 2 ? "R0" : "MY"}]
+            place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
         } else {
-            set y $core_ly
-            set orient [expr {$group % 2 ? "MX" : "R180"}]
+            place_macro -macro_name [$inst getName] -location [list $x $core_ly] -orientation MX
         }
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
     }
 
     # Pin channels keep room for the hold buffers on the memories' inputs, but no more.
     # The blockage stops short of the end caps at the row ends.
-    foreach left {0 2} {
-        set x1 [expr {$section_x + ($left + 1) * $width + $left * ($channel + $halo) + $halo + 0.5}]
-        set x2 [expr {$x1 + $channel - 2 * $halo - 1.0}]
+    for {set group 1} {$group < 4} {incr group} {
+        set x2 [expr {$section_x + $group * $pitch - $halo - 0.5}]
+        set x1 [expr {$x2 - $channel + 2 * $halo + 1.0}]
         foreach {y1 y2} [list $core_ly [expr {$core_ly + $height}] $north_y [expr {$north_y + $height}]] {
             create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $::env(PIN_CHANNEL_DENSITY)
         }

@@ -2,7 +2,7 @@
 
 source $::env(RC_FILE)
 set_dont_use [lsearch -all -inline -not -glob $::env(DONT_USE) SDF*]
-set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(CLOCK_TRUNK_LAYERS)
 
 # Share of the standard cells in SLVT, which must stay at 25% or under
 proc slvt_share {} {

@@ -48,3 +48,20 @@ export SLVT_LIMIT = 22
 
 # Timing of the flow
 export FLOW_CORNER = SS
+
+# Clock tree: LVT buffers, the strongest at the root, and leaf clusters of at most 16
+# registers within 25 um, so that each leaf net stays short and its slew sharp
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 25
+
+# Repairs after the tree see both corners, in the flow's mode with scan_en free
+ROUTE_CORNERS = SS FF
+ROUTE_MODE = flow
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 15
+
+# Extraction and GDS
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

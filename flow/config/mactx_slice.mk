@@ -10,7 +10,7 @@ export ASPECT_RATIO = 0.49
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
 export ROW_HALO_X = 2.0
-export MACRO_PIN_CHANNEL = 10.0
+export MACRO_PIN_CHANNEL = 14.0
 export PIN_CHANNEL_DENSITY = 40
 
 # Pins: egress west and PCS east on M4 and M6 in turn, the rest on M5
@@ -19,6 +19,7 @@ export PIN_LAYERS_END = M5
 
 # Routing and power
 export ROUTING_LAYERS = M2-M6
+export CLOCK_TRUNK_LAYERS = M5-M6
 export TOP_LAYER = M6
 export POWER_PIN_LAYER = M6
 export RESERVED_LAYER =
@@ -29,3 +30,6 @@ export SCAN_FIRST_BIT = 0
 
 # Placement
 export PLACE_DENSITY = 0.64
+
+# Views for the top: from the final, routed and extracted database
+export VIEWS_FROM = 6_final

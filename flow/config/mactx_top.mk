@@ -21,6 +21,7 @@ export PIN_LAYERS_END = M5 M7
 
 # Routing and power: signals up to M7 with one track in four kept free, M8 and M9 for power
 export ROUTING_LAYERS = M2-M7
+export CLOCK_TRUNK_LAYERS = M6-M7
 export TOP_LAYER = M7
 export RESERVED_LAYER = M7
 export RESERVED_EVERY = 4
