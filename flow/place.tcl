@@ -9,14 +9,12 @@ source flow/scan.tcl
 source flow/padding.tcl
 source $::env(PLACE_SETTINGS)
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
-
-stitch_scan_chains $::env(SCAN_CHAINS) $out/scan_chains.txt
-
 # Each root gate goes into the channel just north of the slice that it clocks, under the
-# slice's clk_gated pin, and legalization takes it to the nearest free site
+# slice's clk_gated pin, and legalization later takes it to the nearest free site.
+# The gates and the link stages are placed ahead of global placement and held there.
 if {$::env(DESIGN) eq "mactx_top"} {
     set block [ord::get_db_block]
+    set root_gates {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -27,10 +25,24 @@ if {$::env(DESIGN) eq "mactx_top"} {
             set top [[$slice getBBox] yMax]
             $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] \
                 [expr {$top + int($::env(MACRO_HALO) * [$block getDbUnitsPerMicron]) + 540}]
-            $inst setPlacementStatus PLACED
+            $inst setPlacementStatus FIRM
+            lappend root_gates $inst
             puts "root gate [$inst getName] beside [$slice getName]"
         }
     }
+    source flow/links.tcl
+}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+stitch_scan_chains $::env(SCAN_CHAINS) $out/scan_chains.txt
+
+# The stage flops, root gates and gate enables that sat in the channels during global
+# placement go back to the legalizer, and the channels open again
+if {$::env(DESIGN) eq "mactx_top"} {
+    foreach inst $column_cells { $inst setPlacementStatus PLACED }
+    foreach gate $root_gates { $gate setPlacementStatus PLACED }
+    foreach blockage $column_blockages { odb::dbBlockage_destroy $blockage }
 }
 
 # Port buffers
