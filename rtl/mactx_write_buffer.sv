@@ -77,17 +77,18 @@ module mactx_write_buffer
   end
 
   // Entry data
-  // Each entry has a clock gate for every 16 registers, the size of a leaf cluster
-  // of the clock tree. A gate then sits at the leaf level, about as late as its
-  // registers, and the enable that comes from the egress pins is timed against
-  // that edge and not one 200 ps earlier at the root of a 1,024-register branch.
+  // The free entry takes the egress data in every cycle, whether a word is
+  // accepted or not: only an accepted word reserves it, and a free entry is never
+  // read. Its clock gates then need no enable from the pins, which would have to
+  // reach a gate that the clock tree puts about 200 ps ahead of the registers.
+  // There is a gate for every 16 registers, a leaf cluster of the tree.
   localparam int GATE_WIDTH = 16;
 
   for (genvar entry = 0; entry < WB_WORDS; entry++) begin : g_entry
     logic          load;
     logic [1023:0] data;
 
-    assign load = word_accept && free_entry[entry];
+    assign load = free_entry[entry];
 
     for (genvar part = 0; part < 1024 / GATE_WIDTH; part++) begin : g_part
       logic part_clk;
