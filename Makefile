@@ -126,7 +126,7 @@ ROUTED = FLOW_CORNERS="$(ROUTE_CORNERS)" FLOW_MODE=$(ROUTE_MODE)
 ROUTE_TOOLS = $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)
 
 $(LEVEL_DIR)/4_cts.odb: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/cts.tcl flow/padding.tcl $(ROUTE_TOOLS))
+        flow/cts.tcl flow/macro_clock.tcl flow/padding.tcl $(ROUTE_TOOLS))
 	$(ROUTED) $(PIN) $(PNR) flow/cts.tcl 2>&1 | tee $(LEVEL_DIR)/4_cts.log
 
 $(LEVEL_DIR)/5_1_grt.odb: $(call stamps,$(LEVEL_DIR)/4_cts.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \

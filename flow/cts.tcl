@@ -11,12 +11,15 @@ source $::env(PLACE_SETTINGS)
 source $::env(CLOCK_SETTINGS)
 
 # Tree
+source flow/macro_clock.tcl
+set macro_clocks [detach_macro_clocks]
 # Clock wires are estimated on the trunk's lower layer: the platform's default value is
 # that of the thin layers, about 2.7 times the resistance of M5.
 set_wire_rc -clock -layer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     {*}$cts_options
+attach_macro_clocks $macro_clocks
 
 # Port budgets now count from the registers' mean arrival through the tree
 set ::clock_tree_built 1

@@ -33,7 +33,7 @@ export DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG*
 export SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
-export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
