@@ -129,6 +129,16 @@ The egress pipeline must pack each port's stream as section "Egress words" of
 the interface says, and present a port's words only while that port's
 ``egr_space`` bit is high. Line rate is promised for packed input only.
 
+``egr_space`` comes from registers and depends on no input in the same cycle.
+A high bit for port p in cycle c means that p holds at most six of its eight
+buffer words, counting only words accepted before cycle c. The word accepted
+in cycle c and one more accepted in cycle c+1 are therefore both kept,
+whatever the bit shows in c+1, as long as p stays in the calendar. In other
+words, a word accepted in cycle c is never dropped for a full port when the
+bit was high in cycle c or c-1. A pipeline that registers ``egr_space`` once
+before its port select thus loses no word, but it sees each release a cycle
+later and is not promised line rate at 1x800G.
+
 Status
 ------
 

@@ -83,7 +83,7 @@ domain except where the table says ``clk_gated``; both are one domain.
    * - ``egr_space``
      - out
      - 16
-     - A bit a port: the port has room for four more words.
+     - A bit a port: the port has room for two more words.
    * - ``pcs_ready``
      - in
      - 1
@@ -152,16 +152,23 @@ Line rate is promised only for packed input of frames of 60 bytes or more.
 
 The sender may present a word for port p only while ``egr_space[p]`` is high.
 ``egr_space[p]`` is high while p is in the active calendar, is not being
-removed from it, and has at most five words accepted and not yet released by
-the read side (the realignment buffer holds eight). The plan's figure of four
-free words assumed a sender that reacts three cycles late. Because the sender
-here reacts in the same cycle, a port may hold up to six words, which keeps a
-1x800G port at line rate with the release bound below. A word is released once
-every lane of it has been sent or discarded, at most four cycles after the slot
-request that consumed its last lane. Benches must not expect ``egr_space`` to
-the cycle. ``egr_ready`` is high while the
+removed from it, and has at most six words accepted in earlier cycles and not
+yet released by the read side. A sender that reacts in the same cycle thus
+fills at most seven of the port's eight buffer words, and the eighth is kept in
+hand. A word is released once every lane of it has been sent or discarded, at
+most four cycles after the slot request that consumed its last lane. Benches
+must not expect ``egr_space`` to the cycle. ``egr_ready`` is high while the
 slice is awake, out of reset and its write buffer has room. It depends on no
 input in the same cycle.
+
+The figure of six comes from the start rule (section "Gaps between frames").
+A slot reads words k and k+1, so a frame that starts late in word k+1 and
+whose end is not yet in the buffer needs lanes of word k+3 to start. With five
+words and releases shown four cycles after the slot request, word k+3 was often
+missing at 1x800G, and the frame slipped to lane 0 of the port's next slot. The
+reference model, driven with packed random frames of 60 to 1,518 bytes, gave
+99.27% to 99.34% of line rate on three seeds with five words, and 100% with
+six.
 
 A word for a port that is outside the active calendar or being removed, or
 that already holds eight words, is dropped and counted in ``WORDS_DROPPED``.

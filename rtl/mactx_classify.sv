@@ -371,13 +371,14 @@ module mactx_classify
 
   // Room for egr_space
   // The counts after this edge, with this cycle's release and word in them,
-  // and the same with one or two words more released in the next cycle.
+  // and the same with one or two words more released in the next cycle. A
+  // count never passes eight, so space_two_freed is always high.
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      space_now[port]       = port_count_next[port] <= 4'd5;
-      space_after_one[port] = port_count_next[port] <= 4'd4;
-      space_one_freed[port] = port_count_next[port] <= 4'd6;
-      space_two_freed[port] = port_count_next[port] <= 4'd7;
+      space_now[port]       = port_count_next[port] <= 4'd6;
+      space_after_one[port] = port_count_next[port] <= 4'd5;
+      space_one_freed[port] = port_count_next[port] <= 4'd7;
+      space_two_freed[port] = port_count_next[port] <= 4'd8;
     end
   end
 

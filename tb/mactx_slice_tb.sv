@@ -1086,7 +1086,7 @@ module mactx_slice_tb;
     words = '{word};
     send_words(words);
 
-    // with no slot requests, egr_space admits six words, and a port that holds eight drops the rest
+    // with no slot requests, egr_space admits seven words, and a port that holds eight drops the rest
     cadence_on = 0;
     wait_cycles(30);
     begin
@@ -1103,8 +1103,8 @@ module mactx_slice_tb;
         send_words(words);
         admitted++;
       end
-      if (admitted != 6)
-        fail($sformatf("egr_space admitted %0d words to an empty port with no slot requests, expected 6", admitted));
+      if (admitted != 7)
+        fail($sformatf("egr_space admitted %0d words to an empty port with no slot requests, expected 7", admitted));
       words.delete();
       for (int k = admitted; k < 10; k++) begin
         tb_frame short_frame = make_frame(0, 100);

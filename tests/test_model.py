@@ -192,13 +192,46 @@ def test_line_rate_keeps_every_start(lengths, monkeypatch):
 
 
 # With egr_space released four cycles after the slot, the interface's bound,
-# a port that may hold six words keeps up with the slots at 1x800G.
+# a port that may hold seven words keeps up with the slots at 1x800G.
 @pytest.mark.parametrize("lengths", [(60, 60), (61, 67), (60, 200), (1514, 1514)])
 def test_line_rate_at_the_release_bound(lengths):
     assert model.RELEASE_DELAY == 4
     frames, result = line_rate_run(lengths)
     gaps = [frame["gap"] for frame in port_frames(result)[:-1]]
     assert gaps == on_time_gaps(len(frame) for frame in frames)[:-1]
+
+
+def mixed_line_rate(seed, cycles=2400, warm_slots=200):
+    """Line rate of port 0 after its first warm_slots slots, with packed 60- to 1,518-byte frames always queued."""
+    rng = random.Random(seed)
+    frames = []
+    while sum(len(frame) for frame, _ in frames) < model.WORD_BYTES * cycles:
+        frames.append((random_bytes(rng, rng.randint(60, 1518)), False))
+    words = model.pack_frames(0, frames)
+    result = run(words, cycles, requests=model.pcs_cadence(cycles, 40))
+    assert len(result.transfers) < len(words), "the egress ran dry"
+    assert result.counters.UNDERRUNS == 0
+
+    # bytes by which each start came after its earliest start
+    lanes = port_lanes(result)
+    starts = [position for position, lane in enumerate(lanes) if lane == model.PREAMBLE]
+    gaps = [frame["gap"] for frame in model.decode_stream(lanes)]
+    on_time = on_time_gaps(len(frame) for frame, _ in frames)
+    late = [gaps[k] - on_time[k] for k in range(len(starts) - 1) if starts[k + 1] >= model.LANES * warm_slots]
+    assert late and min(late) >= 0
+
+    window = len(lanes) // model.LANES - warm_slots
+    return 100 * (1 - sum(late) / (model.WORD_BYTES * window))
+
+
+# A frame whose end is not yet in the buffer needs 31 readable lanes to start,
+# which can reach word k+3 of the slot's window. A port that may hold only six
+# words at the release bound often lacks that word, and the start slips to the
+# next slot.
+@pytest.mark.parametrize("seed", [1, 2, 3])
+def test_mixed_lengths_at_the_release_bound(seed):
+    assert model.RELEASE_DELAY == 4
+    assert mixed_line_rate(seed) >= 99.9
 
 
 def test_two_starts_and_two_ends_a_word():
@@ -631,7 +664,7 @@ def test_words_for_a_port_outside_the_calendar_are_dropped():
 
 # Buffer credit, sleep and reset
 
-def test_egr_space_falls_after_five_words():
+def test_egr_space_falls_after_seven_words():
     rng = random.Random(10)
     words = model.pack_frames(0, [(random_bytes(rng, 1514), False)])
     result = run(words, 120, requests=[])
@@ -648,8 +681,8 @@ def test_cut_word_holds_a_buffer_place():
     # The second word starts a frame in lane 0 while one is open, so it keeps no
     # lane, but it holds a place until the read side has sent the error lane.
     words = [word_from_lanes(marks) for marks in ("S---------------", "S--------------E", "S---------------",
-                                                  "----------------", "----------------", "---------------E",
-                                                  "X---------------")]
+                                                  "----------------", "----------------", "----------------",
+                                                  "---------------E", "X---------------")]
     result = run(words, 120, requests=[])
     assert len(result.transfers) == model.SPACE_WORDS + 1
     assert result.counters.FORMAT_ERRORS == 1
