@@ -59,3 +59,11 @@ placed-timing-selftest:
 	@python3 signoff/scripts/placed_timing.py tests/cases/placed_report_cut.txt; \
 	test $$? -eq 2 || { echo "placed-timing-selftest: a cut report was not refused"; exit 1; }
 	@echo "placed-timing-selftest: the bad inputs failed as they must"
+
+.PHONY: routed-result-selftest
+routed-result-selftest:
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_missed.txt tests/cases/routed_drc_bad.rpt --pending /dev/null; \
+	test $$? -eq 1 || { echo "routed-result-selftest: unlisted misses passed"; exit 1; }
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_cut.txt tests/cases/routed_drc_bad.rpt; \
+	test $$? -eq 2 || { echo "routed-result-selftest: a cut report was not refused"; exit 1; }
+	@echo "routed-result-selftest: the bad inputs failed as they must"

@@ -1,0 +1,78 @@
+#!/usr/bin/env python3
+"""The router's own results on a level's final database, against signoff/pending."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    keys = set()
+    if path.exists():
+        for line in path.read_text().splitlines():
+            line = line.strip()
+            if line and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
+
+
+def figure(text, pattern, report):
+    found = re.search(pattern, text, re.M)
+    if not found:
+        raise ValueError(f"{report} has no line for {pattern!r}")
+    return float(found[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report", type=Path, help="the final stage's report")
+    parser.add_argument("drc", type=Path, help="the router's DRC report of the final database")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
+    args = parser.parse_args()
+
+    try:
+        text = args.report.read_text()
+        drc_text = args.drc.read_text()
+    except OSError as error:
+        print(f"routed result: cannot read an input: {error}")
+        return 2
+    level = re.match(r"(\w+), routed", text)
+    if not level:
+        print(f"routed result: {args.report} does not name a routed level")
+        return 2
+    name = level[1]
+    try:
+        items = [
+            ("wiring", "wiring faults", figure(text, r"^wiring faults (\d+)$", args.report), 0),
+            ("antenna", "antenna violations", figure(text, r"^antenna violations (\d+)$", args.report), 0),
+            ("routed_wns_ps", "setup WNS (ps)", figure(text, r"^worst slack max (-?\d+(?:\.\d+)?)$", args.report), 0),
+            ("routed_hold_ps", "worst hold (ps)", figure(text, r"^worst slack min (-?\d+(?:\.\d+)?)$", args.report), 0),
+        ]
+    except ValueError as error:
+        print(f"routed result: {error}")
+        return 2
+    violations = len(re.findall(r"^violation type:", drc_text, re.M))
+    if violations == 0 and drc_text.strip():
+        print(f"routed result: {args.drc} is not empty but holds no violation that can be read")
+        return 2
+    items.append(("route_drc", "router DRC violations", violations, 0))
+
+    listed = pending_keys(args.pending)
+    failed = False
+    for key, label, value, least in items:
+        counts = key not in ("routed_wns_ps", "routed_hold_ps")
+        met = value <= least if counts else value >= least
+        full = f"{name}/{key}"
+        state = "met" if met else ("open, listed as " + full if full in listed else "MISSED")
+        print(f"{name}: {label} {value:g}: {state}")
+        if not met and full not in listed:
+            failed = True
+        if met and full in listed:
+            print(f"{name}: {full} is listed in {args.pending} but met; remove the row")
+            failed = True
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
