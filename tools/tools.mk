@@ -9,6 +9,10 @@ PNR = laypnr -exit
 # Four-state simulation of the reset checks: $(call FOURSTATE_SIM,FILE_LIST,TOP)
 FOURSTATE_SIM = poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps -f $(1) --top $(2)
 
+# Scan shift run of a placed netlist: $(call SCAN_SIM,FILE_LIST,TOP). Timing checks
+# are off, since the cells' models carry no delays.
+SCAN_SIM = poppy sim --threads 2 --build-threads 2 --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
+
 # The router's own settings for placement and repair, and its congestion estimate,
 # sourced by the flow's scripts
 export PLACE_SETTINGS = tools/place_settings.tcl
