@@ -5,7 +5,7 @@
 
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-model ci-units ci-bench ci-flow ci-early ci-checks
+.PHONY: ci ci-model ci-units ci-bench ci-flow ci-early ci-checks ci-mutants
 
 ci: ci-model ci-units ci-bench ci-flow ci-early ci-checks
 	@echo "ci: every step passed"
@@ -29,6 +29,13 @@ ci-bench:
 	signoff run signoff/mactx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
 	signoff run signoff/mactx_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
 
+# Mutants of both levels, outside ci for now: on two CPUs the slice took 13 minutes
+# and the top 39
+ci-mutants:
+	@mkdir -p $(CI_OUT)
+	signoff run signoff/mactx_slice.toml --only mutants --out $(CI_OUT)/slice_mutants
+	signoff run signoff/mactx_top.toml --only mutants --out $(CI_OUT)/top_mutants
+
 # The flow at full size, as far as it goes
 ci-flow:
 	$(MAKE) place-slice
@@ -46,6 +53,8 @@ ci-checks:
 	$(MAKE) checks-selftest
 	$(MAKE) check-fourstate LEVEL=mactx_slice
 	$(MAKE) check-fourstate LEVEL=mactx_top
+	$(MAKE) check-scan LEVEL=mactx_slice
+	$(MAKE) check-scan LEVEL=mactx_top
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_slice/1_synth.v
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_top/1_synth.v
 	python3 signoff/scripts/placed_timing.py $(BUILD)/mactx_slice/3_place_report.txt $(BUILD)/mactx_top/3_place_report.txt

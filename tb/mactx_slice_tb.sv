@@ -742,6 +742,9 @@ module mactx_slice_tb;
     int eight[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int sixteen[$] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15};
     int mixed[$] = '{0, 4, 0, 5, 0, 4, 0, 6};
+    tb_word late;
+    tb_word words[$];
+    int waited;
     max_cycles = 16000;
     line_rate_printed = 1;
 
@@ -760,7 +763,28 @@ module mactx_slice_tb;
     line_rate_window(16'hFFFF, 64, 64, 300, 2400, percent);
     $display("packed 16x50G line rate %0.3f%%", percent);
     drain();
-    set_calendar(mixed);
+
+    // A word for a port that is being removed is dropped. Slot requests stop until it
+    // has been presented, so that the removal is still pending.
+    cadence_on = 0;
+    set_calendar(mixed, 0);
+    late = new_word(12);
+    put_lanes(late, 0, 7, make_frame(12, 64), 0);
+    late.expect_drop = 1;
+    late.ignore_space = 1;
+    words = '{late};
+    send_words(words);
+    cadence_on = 1;
+    waited = 0;
+    while (calendar.pending && waited < 2000) begin
+      @(tick);
+      waited++;
+    end
+    if (calendar.pending)
+      fail("the calendar apply did not take effect");
+    gen.blocked = 0;
+    wait_cycles(20);
+    reg_expect(CAL_APPLY, 0, "CAL_APPLY after the switch");
     line_rate_window(16'h0071, 64, 64, 200, 1600, percent);
     $display("packed mixed line rate %0.3f%%", percent);
     drain();
@@ -1054,6 +1078,20 @@ module mactx_slice_tb;
     send_words(words);
     expected_format_errors += 8;
     wait_frames_out();
+
+    // A frame of one lane, with its start and end in that lane, is no format error. It is
+    // sent at every lane, after an end in the same word and after an end in the word before.
+    for (int lane = 0; lane < 16; lane++) begin
+      if (lane > 0)
+        gen.add(make_frame(0, 8 * lane));
+      gen.add(make_frame(0, random_range(1, 8)));
+      wait_frames_out();
+      if (lane > 0) begin
+        gen.add(make_frame(0, 128 + 8 * lane));
+        gen.add(make_frame(0, random_range(1, 8)));
+        wait_frames_out();
+      end
+    end
 
     // underrun: two words, then a long pause
     begin

@@ -857,6 +857,34 @@ module mactx_top_tb;
     check_slice_counters(1);
     check_slice_counters(2);
     check_slice_counters(3, dropped_slice3);
+
+    // Every port of every slice, with refresh off: pause one class, resume it, pause the
+    // next class, then set all eight classes. A frame then carries exactly the classes of
+    // its own requests.
+    max_cycles = cycle + 16000;
+    for (int s = 2; s < 8; s++)
+      set_calendar(s, sixteen);
+    for (int pass = 0; pass < 4; pass++) begin
+      int waited = 0;
+      for (int port = 0; port < 128; port++) begin
+        bit [7:0] class_bit = 8'(1 << ((port + (pass == 2 ? 1 : 0)) % 8));
+        if (pass == 3)
+          pfc_request(port, 8'hFF, 8'(port * 37) | 8'h01);
+        else
+          pfc_request(port, class_bit, pass == 1 ? 8'h00 : class_bit);
+      end
+      while ((pfc_port_queue.size() > 0 || pfc.unsent() != 0) && waited < 3000) begin
+        @(tick);
+        waited++;
+      end
+      if (pfc.unsent() != 0)
+        fail($sformatf("pass %0d over all ports: %0d ports still wait for their pause frame", pass, pfc.unsent()));
+    end
+
+    drain();
+    reg_expect(PFC_SENT, 32'(pfc.seen_total + dropped_slice3), "PFC_SENT after all ports");
+    for (int s = 0; s < 8; s++)
+      check_slice_counters(s, s == 3 ? dropped_slice3 : 0);
   endtask
 
   // Stamps against the time model, two events in a cycle and FIFO overflow

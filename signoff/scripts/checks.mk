@@ -1,10 +1,11 @@
-# Project checks beside sign-off: manufacturability rules, SLVT share, four-state run
+# Project checks beside sign-off: manufacturability rules, SLVT share, four-state run,
+# scan shift
 
 CHECKS_BUILD = build/checks
 PYTHON ?= python3
 
-.PHONY: check-rules check-slvt check-fourstate \
-        check-rules-selftest check-slvt-selftest check-fourstate-selftest checks-selftest
+.PHONY: check-rules check-slvt check-fourstate check-scan \
+        check-rules-selftest check-slvt-selftest check-fourstate-selftest check-scan-selftest checks-selftest
 
 # Manufacturability rules
 # The rules come from the requirements, not from the flow's settings, so that the
@@ -108,4 +109,68 @@ check-fourstate-selftest:
 	    || { echo "check-fourstate-selftest: mactx_top failed, but not on pcs_port"; exit 1; }
 	@echo "check-fourstate-selftest: both levels failed without the calendar reset, as they must"
 
-checks-selftest: check-rules-selftest check-slvt-selftest check-fourstate-selftest
+# Scan shift
+# A netlist written from the placed database goes through the simulator with the kit's
+# cells read from Liberty, the clock gate's and macros' models, and for the top a
+# stand-in of the slice with one flop on each chain. SCAN_FROM is the build folder
+# that holds each level's 3_place.odb and scan_chains.txt.
+SCAN_BUILD = $(CHECKS_BUILD)/scan
+SCAN_FROM ?= build
+SCAN_NETLIST = $(or $(NETLIST),$(SCAN_BUILD)/$(LEVEL)/3_place.v)
+SCAN_CHAIN_FILE = $(or $(CHAINS),$(SCAN_FROM)/$(LEVEL)/scan_chains.txt)
+SCAN_LIBS = $(foreach vt,RVT LVT SLVT, \
+    $(KIT_LIB)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+KIT_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SCAN_COMMON = $(addprefix --liberty ,$(SCAN_LIBS)) $(addprefix --model ,$(wildcard tb/models/*.sv rtl/macros/*.sv))
+
+scan_mactx_slice = --clock clk --clock clk_gated
+scan_mactx_top = --clock clk --clock tod_clk \
+                 --block mactx_slice=$(SCAN_BUILD)/mactx_slice/3_place.v,$(SCAN_FROM)/mactx_slice/scan_chains.txt
+
+# $(call scan_run,NETLIST,CHAINS,WORK,OPTIONS) runs the check and keeps its exit status
+scan_run = $(PIN) $(PYTHON) signoff/scripts/scan_shift.py $(1) $(2) --work $(3) \
+               --sim '$(call SCAN_SIM,files.f,scan_shift_tb)' $(SCAN_COMMON) $(4)
+
+$(SCAN_BUILD)/%/3_place.v: $(SCAN_FROM)/%/3_place.odb signoff/scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(PIN) $(PNR) signoff/scripts/write_netlist.tcl > $(@D)/write_netlist.log 2>&1 \
+	    || { cat $(@D)/write_netlist.log; rm -f $@; exit 2; }
+
+check-scan: $(SCAN_NETLIST) $(if $(filter mactx_top,$(LEVEL)),$(SCAN_BUILD)/mactx_slice/3_place.v)
+	@test -n "$(scan_$(LEVEL))" || { echo "check-scan: give LEVEL=mactx_slice or LEVEL=mactx_top"; exit 2; }
+	@test -n '$(value SCAN_SIM)' || { echo "check-scan: SCAN_SIM is not defined"; exit 2; }
+	@$(call scan_run,$(SCAN_NETLIST),$(SCAN_CHAIN_FILE),$(SCAN_BUILD)/$(LEVEL)/sim,$(scan_$(LEVEL))) \
+	    > $(SCAN_BUILD)/$(LEVEL)/scan.log; \
+	status=$$?; cat $(SCAN_BUILD)/$(LEVEL)/scan.log; exit $$status
+
+# The small case passes as written. With the second flops of its two chains swapping
+# their scan inputs, each chain gives back the other's pattern and must fail, and a
+# chain file cut short must be refused.
+SCAN_BAD = $(SCAN_BUILD)/selftest
+scan_small = --clock clk --clock clk_gated
+
+check-scan-selftest:
+	@rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	@$(call scan_run,tests/cases/scan_small.v,tests/cases/scan_small_chains.txt,$(SCAN_BAD)/good,$(scan_small)) \
+	    > $(SCAN_BAD)/good.log; \
+	status=$$?; cat $(SCAN_BAD)/good.log; \
+	test $$status -eq 0 || { echo "check-scan-selftest: the good case did not pass"; exit 1; }
+	@sed -e 's/\.SI(chain0_q0)/.SI(swap)/' -e 's/\.SI(chain1_q0)/.SI(chain0_q0)/' -e 's/\.SI(swap)/.SI(chain1_q0)/' \
+	    tests/cases/scan_small.v > $(SCAN_BAD)/scan_crossed.v
+	@$(call scan_run,$(SCAN_BAD)/scan_crossed.v,tests/cases/scan_small_chains.txt,$(SCAN_BAD)/crossed,$(scan_small)) \
+	    > $(SCAN_BAD)/crossed.log; \
+	status=$$?; cat $(SCAN_BAD)/crossed.log; \
+	test $$status -eq 1 \
+	    && grep -q "scan_out\[0\] .* FAIL, gives back scan_in\[1\] inverted after 3 cycles" $(SCAN_BAD)/crossed.log \
+	    && grep -q "scan_out\[1\] .* FAIL, gives back scan_in\[0\] true after 4 cycles" $(SCAN_BAD)/crossed.log \
+	    || { echo "check-scan-selftest: the crossed chains did not fail as expected"; exit 1; }
+	@head -n 5 tests/cases/scan_small_chains.txt > $(SCAN_BAD)/chains_cut.txt
+	@$(call scan_run,tests/cases/scan_small.v,$(SCAN_BAD)/chains_cut.txt,$(SCAN_BAD)/cut,$(scan_small)); \
+	test $$? -eq 2 || { echo "check-scan-selftest: the cut chain file was not refused"; exit 1; }
+	@echo "check-scan-selftest: the crossed chains failed and the cut chain file was refused, as they must"
+
+checks-selftest: check-rules-selftest check-slvt-selftest check-fourstate-selftest check-scan-selftest
