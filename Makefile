@@ -77,10 +77,13 @@ export BLOCK_LIBS_FF = $(SLICE_DIR)/mactx_slice_FF.lib
 export SLICE_PINS = $(SLICE_DIR)/pins.json
 BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_TT) $(BLOCK_LIBS_FF) $(SLICE_PINS)
 
-# The slice is made in a clean environment, so that none of the top's settings reach it
+# The slice is made in a clean environment, so that none of the top's settings reach it.
+# A VIEWS_FROM given on the command line is passed on by hand, because the clean
+# environment drops the MAKEFLAGS that would carry it.
 $(BLOCK_VIEWS) &: FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" TMPDIR="$${TMPDIR:-/tmp}" \
-	    $(MAKE) LEVEL=mactx_slice THREADS=$(THREADS) CPUS=$(CPUS) views
+	    $(MAKE) LEVEL=mactx_slice THREADS=$(THREADS) CPUS=$(CPUS) \
+	    $(if $(filter command line,$(origin VIEWS_FROM)),VIEWS_FROM=$(VIEWS_FROM)) views
 else
 export BLOCK_LEFS =
 export BLOCK_LIBS_SS =

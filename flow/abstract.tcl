@@ -11,17 +11,22 @@ if {$corner eq "SS"} {
 }
 
 # The model is written without the SDC's driving cells, which would count a port
-# buffer into every arc. A routed block brings its clock tree and its extracted wires.
+# buffer into every arc. A block past its clock tree brings the tree's latency, and a
+# routed one its extracted wires.
 set ::env(SDC_FOR_MODEL) 1
-if {$stage eq "6_final"} {
+if {$stage eq "3_place"} {
+    read_sdc $::env(SDC)
+    source flow/settings.tcl
+    estimate_parasitics -placement
+} else {
     set ::clock_tree_built 1
     read_sdc $::env(SDC)
     set_propagated_clock [all_clocks]
     source flow/settings.tcl
-    read_spef $out/final/$::env(DESIGN).spef
-} else {
-    read_sdc $::env(SDC)
-    source flow/settings.tcl
-    estimate_parasitics -placement
+    switch -- $stage {
+        4_cts { estimate_parasitics -placement }
+        6_final { read_spef $out/final/$::env(DESIGN).spef }
+        default { estimate_parasitics -global_routing }
+    }
 }
 write_timing_model -library_name $::env(DESIGN)_$corner $out/$::env(DESIGN)_$corner.lib

@@ -10,9 +10,31 @@ source flow/padding.tcl
 source $::env(PLACE_SETTINGS)
 source $::env(CLOCK_SETTINGS)
 
+# Block clock pins
+# A block's timing model must come from a database with its own clock tree. Taken from
+# placement, the model puts every register of the block on its clock pins (6.5 pF on a
+# slice's clk_gated) and no insertion delay. The root gate then drives that load, and the
+# tree balances the top's registers against it with a hundred levels of buffers, so the
+# stage stops here instead.
+if {$::env(DESIGN) eq "mactx_top"} {
+    set block_pin_limit 50
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {![get_property $pin is_register_clock]} continue
+            set load [get_property [get_property $pin liberty_port] capacitance]
+            if {$load > $block_pin_limit} {
+                error "cts: [get_full_name $pin] loads its clock with $load fF, over $block_pin_limit fF:\
+                    the block's views were written before its clock tree"
+            }
+        }
+    }
+}
+
 # Tree
 source flow/macro_clock.tcl
 set macro_clocks [detach_macro_clocks]
+
 # Clock wires are estimated on the trunk's lower layer: the platform's default value is
 # that of the thin layers, about 2.7 times the resistance of M5.
 set_wire_rc -clock -layer [lindex [split $::env(CLOCK_TRUNK_LAYERS) -] 0]
