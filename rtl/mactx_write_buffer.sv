@@ -108,6 +108,11 @@ module mactx_write_buffer
     assign entry_data[entry] = data;
   end
 
+  // Data select copies
+  // A candidate bit selects 256 bits of write data along a memory's pin edge. Four
+  // copies, one for each 64 bits, keep that fanout within one buffer level.
+  logic [7:0][3:0][3:0] select_copy;
+
   // Macro writes
   always_comb begin
     for (int macro = 0; macro < 8; macro++) begin
@@ -116,7 +121,10 @@ module mactx_write_buffer
       macro_write_data[macro]    = '0;
       for (int entry = 0; entry < WB_WORDS; entry++) begin
         macro_write_address[macro] = macro_write_address[macro] | ({6{candidate[macro][entry]}} & {entry_port[entry], entry_index[entry][2:1]});
-        macro_write_data[macro]    = macro_write_data[macro] | ({256{candidate[macro][entry]}} & entry_data[entry][256 * (macro % 4) +: 256]);
+        for (int copy = 0; copy < 4; copy++) begin
+          macro_write_data[macro][64 * copy +: 64] = macro_write_data[macro][64 * copy +: 64]
+                                                   | ({64{select_copy[macro][copy][entry]}} & entry_data[entry][256 * (macro % 4) + 64 * copy +: 64]);
+        end
       end
     end
   end
@@ -211,11 +219,17 @@ module mactx_write_buffer
     if (!rst_n) begin
       pending   <= '0;
       older     <= '0;
-      candidate <= '0;
+      candidate   <= '0;
+      select_copy <= '0;
     end else begin
       pending   <= pending_next;
       older     <= older_next;
       candidate <= candidate_next;
+      for (int macro = 0; macro < 8; macro++) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          select_copy[macro][copy] <= candidate_next[macro];
+        end
+      end
     end
   end
 
