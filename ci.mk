@@ -5,10 +5,16 @@
 
 CI_OUT = $(BUILD)/ci
 
-.PHONY: ci ci-model ci-units ci-bench ci-flow ci-early ci-checks ci-mutants
+.PHONY: ci ci-main ci-model ci-units ci-bench ci-flow ci-early ci-routed ci-checks ci-mutants
 
-ci: ci-model ci-units ci-bench ci-flow ci-early ci-checks
+# The mutants run beside the rest, on the CPUs that the flow leaves free
+MUTANT_CPUS = 0-6
+
+ci:
+	$(MAKE) -j2 ci-main ci-mutants
 	@echo "ci: every step passed"
+
+ci-main: ci-model ci-units ci-bench ci-flow ci-early ci-routed ci-checks
 
 # Reference model
 ci-model:
@@ -29,17 +35,25 @@ ci-bench:
 	signoff run signoff/mactx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
 	signoff run signoff/mactx_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
 
-# Mutants of both levels, outside ci for now: on two CPUs the slice took 13 minutes
-# and the top 39
+# Mutants of both levels
 ci-mutants:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/mactx_slice.toml --only mutants --out $(CI_OUT)/slice_mutants
-	signoff run signoff/mactx_top.toml --only mutants --out $(CI_OUT)/top_mutants
+	taskset -c $(MUTANT_CPUS) signoff run signoff/mactx_slice.toml --only mutants --out $(CI_OUT)/slice_mutants
+	taskset -c $(MUTANT_CPUS) signoff run signoff/mactx_top.toml --only mutants --out $(CI_OUT)/top_mutants
 
-# The flow at full size, as far as it goes
+# The flow at full size, as far as it goes: the slice to its final routed database
+# and its views, the top to placement on those views
 ci-flow:
-	$(MAKE) place-slice
-	$(MAKE) place-top
+	$(MAKE) final-slice
+	$(MAKE) place-top report-top
+
+# The routed slice: the router's own wiring, antenna, DRC and slack figures, then
+# sign-off's checks of routing, macros, supplies, constraints and slack on it
+ci-routed:
+	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_slice/6_final_report.txt $(BUILD)/mactx_slice/6_final_drc.rpt
+	$(MAKE) routed-result-selftest
+	signoff run signoff/mactx_slice.toml --only placement,routing,macros,grid,sdc,constrained,slack --out $(CI_OUT)/slice_routed
+	$(MAKE) check-rules LEVEL=mactx_slice
 
 # Constraints and taps of each placed level
 ci-early:
