@@ -124,6 +124,9 @@ $(LEVEL_DIR)/3_place.odb: $(call stamps,$(LEVEL_DIR)/2_floorplan.odb $(LOAD) $(C
 $(LEVEL_DIR)/3_place_report.txt: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/report.tcl tools/congestion.tcl)
 	$(PIN) $(PNR) flow/report.tcl 2>&1 | tee $(LEVEL_DIR)/3_report.log
 
+# The router's own settings for extraction
+export EXTRACT_SETTINGS = tools/extract_settings.tcl
+
 # Clock tree and routing: the repairs time both corners at once
 ROUTED = FLOW_CORNERS="$(ROUTE_CORNERS)" FLOW_MODE=$(ROUTE_MODE)
 ROUTE_TOOLS = $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)
@@ -141,7 +144,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
 $(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/final.tcl $(GDS_WRITER))
+        flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 
 # Views of a placed block: each corner's timing model in a session of its own, so that
@@ -159,3 +162,14 @@ $(LEVEL_DIR)/3_place.png: $(LEVEL_DIR)/3_place.def flow/image.tcl
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(PIN) openroad -no_init -exit flow/image.tcl > $(LEVEL_DIR)/3_image.log 2>&1
 
 endif
+
+# Sign-off of every level from its final database, with the project's own checks.
+# The top has no routed database yet, so its run fails on the missing files.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-slice
+	signoff run signoff/mactx_slice.toml --out $(BUILD)/signoff/mactx_slice
+	$(MAKE) check-rules LEVEL=mactx_slice
+	$(MAKE) final-top
+	signoff run signoff/mactx_top.toml --out $(BUILD)/signoff/mactx_top
+	$(MAKE) check-rules LEVEL=mactx_top

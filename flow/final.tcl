@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source flow/settings.tcl
+source $::env(EXTRACT_SETTINGS)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -24,7 +25,7 @@ close $report
 detailed_route -check_only -output_drc $out/6_final_drc.rpt
 
 # Timing on extracted parasitics
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
 write_spef $final/$::env(DESIGN).spef
 foreach command {
     report_wns

@@ -33,7 +33,7 @@ if {$::env(DESIGN) eq "mactx_top"} {
     source flow/links.tcl
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) {*}$::env(PLACE_OPTIONS)
 
 stitch_scan_chains $::env(SCAN_CHAINS) $out/scan_chains.txt
 

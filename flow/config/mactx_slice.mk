@@ -10,7 +10,7 @@ export ASPECT_RATIO = 0.49
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
 export ROW_HALO_X = 2.0
-export MACRO_PIN_CHANNEL = 14.0
+export MACRO_PIN_CHANNEL = 18.0
 export PIN_CHANNEL_DENSITY = 40
 
 # Pins: egress west and PCS east on M4 and M6 in turn, the rest on M5
@@ -28,8 +28,10 @@ export RESERVED_LAYER =
 export SCAN_CHAINS = 16
 export SCAN_FIRST_BIT = 0
 
-# Placement
+# Placement: the cells swell where global routes crowd, up to 85% of the tracks, which
+# leaves the detailed router room at the mouths of the memory channels
 export PLACE_DENSITY = 0.64
+export PLACE_OPTIONS = -routability_driven -routability_target_rc_metric 0.85
 
 # Views for the top: from the final, routed and extracted database
 export VIEWS_FROM = 6_final

@@ -32,3 +32,4 @@ export SCAN_FIRST_BIT = 128
 
 # Placement
 export PLACE_DENSITY = 0.60
+export PLACE_OPTIONS =
