@@ -28,7 +28,9 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC)
 # must not shift them: the clocks are taken as ideal at the registers.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence checker and leave the netlist as it is
+file delete -force $out/1_synth_stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/1_synth_stages
 
 # Results
 report_results > $out/synth_results.txt

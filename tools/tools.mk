@@ -22,3 +22,6 @@ export CONGESTION_REPORT = tools/congestion.tcl
 export CLOCK_SETTINGS = tools/clock_settings.tcl
 export ROUTE_SETTINGS = tools/route_settings.tcl
 export GDS_WRITER = tools/gds.tcl
+
+# Equivalence of each level's netlist with its RTL, and its own test on a bad netlist
+include tools/equiv.mk
