@@ -69,6 +69,9 @@ ci-checks:
 	$(MAKE) check-fourstate LEVEL=mactx_top
 	$(MAKE) check-scan LEVEL=mactx_slice
 	$(MAKE) check-scan LEVEL=mactx_top
+	$(MAKE) check-equiv LEVEL=mactx_slice
+	$(MAKE) check-equiv LEVEL=mactx_top NETLIST=$(BUILD)/checks/scan/mactx_top/3_place.v
+	$(MAKE) check-equiv-selftest
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_slice/1_synth.v
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_top/1_synth.v
 	python3 signoff/scripts/placed_timing.py $(BUILD)/mactx_slice/3_place_report.txt $(BUILD)/mactx_top/3_place_report.txt
