@@ -155,6 +155,7 @@ module mactx_slice_tb;
   int cadence_modulus = 216;
   int cadence_phase;
   bit cadence_on = 1;
+  int single_requests;
 
   // Egress driver
   tb_word held;
@@ -407,6 +408,9 @@ module mactx_slice_tb;
         cadence_phase -= cadence_modulus;
         pcs_ready = 1;
       end
+    end else if (single_requests > 0) begin
+      single_requests--;
+      pcs_ready = 1;
     end
 
     // egress words
@@ -762,6 +766,13 @@ module mactx_slice_tb;
     set_calendar(sixteen);
     line_rate_window(16'hFFFF, 64, 64, 300, 2400, percent);
     $display("packed 16x50G line rate %0.3f%%", percent);
+    drain();
+
+    // Sixteen ports of unequal frames, so that no two ports' words have the same lanes
+    repeat (1200) begin
+      top_up(16'hFFFF, 2, 60, 400);
+      @(tick);
+    end
     drain();
 
     // A word for a port that is being removed is dropped. Slot requests stop until it
@@ -1170,6 +1181,7 @@ module mactx_slice_tb;
 
   // Control frames on the ctl link
   task automatic run_control();
+    int one[$] = '{0};
     int eight[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     int four[$] = '{0, 1, 2, 3};
     int waited;
@@ -1248,6 +1260,61 @@ module mactx_slice_tb;
     for (int p = 0; p < 4; p++)
       void'(send_control(p));
     drain(6000);
+
+    // A frame that starts late in one word and ends early in the next, with the port's queue
+    // empty after it. One slot request places the frame before it and its start, the next slot
+    // takes the rest of both words, and the slot after that reads from two words on and begins
+    // with no frame open. A control frame held by then goes out in that slot, ahead of the long
+    // frame that is ready there. Without a control frame the long frame starts in that slot.
+    set_calendar(one);
+    for (int round = 0; round < 14; round++) begin
+      int lanes = 2 + round % 7;
+      int tail = random_range(0, 4);
+      tb_frame leading = make_frame(0, 8 * lanes);
+      tb_frame late = make_frame(0, 8 * (16 - lanes) + 8 * tail + random_range(1, 8));
+      tb_frame long_frame = make_frame(0, random_range(136, 250));
+      tb_frame control = null;
+      tb_word words[$];
+      tb_word word;
+      longint expected_word;
+      cadence_on = 0;
+      wait_cycles(16);
+      word = new_word(0);
+      put_lanes(word, 0, lanes - 1, leading, 0);
+      put_lanes(word, lanes, 15, late, 0);
+      word.started.push_back(leading);
+      word.started.push_back(late);
+      words.push_back(word);
+      word = new_word(0);
+      put_lanes(word, 0, tail, late, 8 * (16 - lanes));
+      words.push_back(word);
+      word = new_word(0);
+      put_lanes(word, 0, 15, long_frame, 0);
+      word.started.push_back(long_frame);
+      words.push_back(word);
+      word = new_word(0);
+      put_lanes(word, 0, (long_frame.data.size() - 129) / 8, long_frame, 128);
+      words.push_back(word);
+      send_words(words);
+      wait_cycles(3);
+      single_requests = 1;
+      wait_cycles(3);
+      if (round >= 7) begin
+        control = send_control(0);
+        wait_control_sent();
+      end
+      wait_cycles(random_range(0, 3));
+      cadence_on = 1;
+      drain();
+      expected_word = late.sent_word + 2;
+      if (control != null && control.sent_word == expected_word)
+        expected_word++;
+      if (late.sent_word != leading.sent_word)
+        fail($sformatf("a frame ready at its earliest start went out in port word %0d, after the frame before it in %0d",
+                       late.sent_word, leading.sent_word));
+      if (long_frame.sent_word != expected_word)
+        fail($sformatf("a ready frame started in port word %0d, expected %0d", long_frame.sent_word, expected_word));
+    end
 
     // nothing may keep the slice awake now
     expect_sleep(400);

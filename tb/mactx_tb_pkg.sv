@@ -64,6 +64,7 @@ package mactx_tb_pkg;
     longint present_cycle = -1;
     longint ready_cycle = -1;
     longint held_cycle = -1;
+    longint sent_word = -1;
     int keep_bytes = -1;
     bit may_truncate;
     int input_lane = -1;
@@ -786,6 +787,7 @@ package mactx_tb_pkg;
         s.frame.data = new[0];
         s.frame_bad = 1;
       end
+      s.frame.sent_word = s.start_lane_abs / 16;
       if (s.frame.tsreq) begin
         ts_cycle.push_back(s.start_cycle);
         ts_port.push_back(port);
