@@ -1,5 +1,7 @@
 include = "signoff/mactx_slice.limits.toml"
 design = "designs/mactx_slice.json"
+# clk_gated is clk through the top's root gate, so the two keep a fixed phase
+related_clocks = [["clk", "clk_gated"]]
 
 [files]
 synth = "build/mactx_slice/1_synth.v"
