@@ -44,7 +44,7 @@ ci-mutants:
 # The flow at full size, as far as it goes: the slice to its final routed database
 # and its views, the top to placement on those views
 ci-flow:
-	$(MAKE) final-slice
+	$(MAKE) final-slice report-slice
 	$(MAKE) place-top report-top
 
 # The routed slice: the router's own wiring, antenna, DRC and slack figures, then

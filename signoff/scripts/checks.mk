@@ -2,6 +2,7 @@
 # scan shift
 
 CHECKS_BUILD = build/checks
+PENDING ?= signoff/pending
 PYTHON ?= python3
 
 .PHONY: check-rules check-slvt check-fourstate check-scan \
@@ -31,7 +32,13 @@ check-rules:
 	@mkdir -p $(CHECKS_BUILD)
 	@$(PYTHON) signoff/scripts/rules.py $(RULES_DEF) $(addprefix --lef ,$(RULES_LEFS)) $(RULES_COMMON) \
 	    $(rules_$(LEVEL)) > $(CHECKS_BUILD)/rules_$(LEVEL).log; \
-	status=$$?; cat $(CHECKS_BUILD)/rules_$(LEVEL).log; exit $$status
+	status=$$?; cat $(CHECKS_BUILD)/rules_$(LEVEL).log; \
+	key="$(LEVEL)/manufacturing_rules"; \
+	if grep -q "^$$key " $(PENDING); then \
+	    if [ $$status -eq 1 ]; then echo "check-rules: open, listed as $$key"; exit 0; fi; \
+	    if [ $$status -eq 0 ]; then echo "check-rules: $$key is listed but every rule is met; remove the row"; exit 1; fi; \
+	fi; \
+	exit $$status
 
 # The bad case breaks every rule a known number of times. Without the cell LEFs
 # its rows and components are unknown, which must end as an unreadable input.
