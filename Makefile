@@ -96,7 +96,7 @@ export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth floorplan place report cts grt route final views image run
+.PHONY: synth floorplan place report cts grt route final views image image-routed run
 
 synth: $(LEVEL_DIR)/1_synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -108,6 +108,7 @@ route: $(LEVEL_DIR)/5_2_route.odb
 final: $(LEVEL_DIR)/6_final.odb
 views: $(LEVEL_DIR)/$(VIEWS_FROM).odb $(LEVEL_DIR)/$(LEVEL).lef $(foreach c,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(c).lib)
 image: $(LEVEL_DIR)/3_place.png
+image-routed: $(LEVEL_DIR)/6_final.png
 
 $(LEVEL_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) $(SDC) tools/synth.tcl $(CONFIG) $(BLOCK_VIEWS))
 	@mkdir -p $(LEVEL_DIR)
@@ -159,7 +160,10 @@ run:
 	$(PIN) $(PNR) $(SCRIPT)
 
 $(LEVEL_DIR)/3_place.png: $(LEVEL_DIR)/3_place.def flow/image.tcl
-	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(PIN) openroad -no_init -exit flow/image.tcl > $(LEVEL_DIR)/3_image.log 2>&1
+	IMAGE_STAGE=3_place QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(PIN) openroad -no_init -exit flow/image.tcl > $(LEVEL_DIR)/3_image.log 2>&1
+
+$(LEVEL_DIR)/6_final.png: $(LEVEL_DIR)/6_final.odb flow/image.tcl
+	IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER $(PIN) openroad -no_init -exit flow/image.tcl > $(LEVEL_DIR)/6_image.log 2>&1
 
 endif
 

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is a run of the flow at full size. Timing is at SS with 5% OCV and
-25 ps uncertainty, ideal clocks, after placement; macro figures rest on the
-typical-only SRAM views with the 1.4 late derate and are estimates. Nothing is
-routed yet, so overflow and DRC counts have no figure.
+25 ps uncertainty; placed rows have ideal clocks, later rows propagated clocks
+at SS and FF together. Macro figures rest on the typical-only SRAM views with
+the 1.4 late derate and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +59,53 @@ routed yet, so overflow and DRC counts have no figure.
      - not routed
      - 423,606 with the slice macros
      - placement.rst
+   * - memories in paired 10 um channels
+     - mactx_slice
+     - global route, stopped
+     - not kept
+     - not kept
+     - not kept
+     - 27% of the die over capacity, up to 160%
+     - not routed
+     - not kept
+     - routing.rst
+   * - 14 um channels of their own, 4 threads
+     - mactx_slice
+     - global route
+     - -9.2
+     - -0.08
+     - +8.5
+     - 17%, up to 149%
+     - not routed
+     - 31,451
+     - routing.rst
+   * - 14 um channels, 8 threads
+     - mactx_slice
+     - detailed route, not closed
+     - -119.4 (global route)
+     - -4.24 (global route)
+     - -1.4 (global route)
+     - 21%, up to 153%
+     - 70,896
+     - 31,482
+     - routing.rst
+   * - 18 um channels, routability-driven placement (commit e9dc019 flow)
+     - mactx_slice
+     - final database, route not closed
+     - -23.2 (sign-off, extracted); -54.0 at global route
+     - -0.09 (sign-off)
+     - all hold checks pass (sign-off); -74.1 in the flow's own report
+     - 18%, up to 147%
+     - 19,302
+     - 31,933
+     - routing.rst
+   * - on that slice's routed views
+     - mactx_top
+     - detailed placement
+     - -3.0
+     - -0.003
+     - +25.2
+     - not routed
+     - not routed
+     - 430,474 with the slice macros
+     - top_clock.rst
