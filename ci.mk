@@ -14,7 +14,9 @@ ci:
 	$(MAKE) -j2 ci-main ci-mutants
 	@echo "ci: every step passed"
 
-ci-main: ci-model ci-units ci-bench ci-flow ci-early ci-routed ci-checks
+# The main steps one after another, each on the results of the one before
+ci-main:
+	$(MAKE) -j1 ci-model ci-units ci-bench ci-flow ci-early ci-routed ci-checks
 
 # Reference model
 ci-model:

@@ -104,16 +104,20 @@ The final stage extracts the unfinished route with its faults allowed. The
 flow's own report reads setup WNS 0 (worst +79 ps) and worst hold -74.1 ps.
 
 The full sign-off run on this database (``signoff run
-signoff/mactx_slice.toml``, 8 CPUs) gave these results for the checks that had
-ended when this record was written:
+signoff/mactx_slice.toml``, 8 CPUs, 49 minutes) gave SIGNOFF FAIL with 18
+checks passed:
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
-   * - lock, size, structure, design, bench, placement, grid, coverage, equiv, gatesim, corners, rtl, macros, power
+   * - lock, size, structure, design, bench, placement, grid, coverage, equiv, gatesim, corners, rtl, macros, power, exceptions, constrained, sdc, goals
      - pass
+   * - clocks
+     - port registers up to 110 ps off the mean arrival on ``clk_gated`` at SS (47 of 5,405 over the 37 ps window), 42 ps on ``clk``; clock-pin slew up to 158 ps at TT at 100 pins, against 60 ps
+   * - record
+     - no row in ``runs/signoff.csv`` yet (the run was not made with ``--record``)
    * - crossings
      - failed on 5,494 crossings between ``clk`` and ``clk_gated``; the two keep a fixed phase, which the configuration now states, and a crossings run alone then passed
    * - slack
@@ -135,5 +139,6 @@ M3, since the router keeps only the tree's own nets to the trunk layers.
 Equivalence: the final netlist is proved equal to the RTL (9 memories compared
 at their pins, 24 s).
 
-Not run on this database: the flat timing across the hierarchy, the idle power
-ratio and the remaining sign-off checks that had not ended.
+Not run on this database: the flat timing across the hierarchy and the idle
+power ratio. The sign-off run's power check gave 144 mW on the workload
+(estimate: the memories' power is only what their views state).
