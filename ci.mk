@@ -49,12 +49,14 @@ ci-flow:
 	$(MAKE) final-slice report-slice
 	$(MAKE) place-top report-top
 
-# The routed slice: the router's own wiring, antenna, DRC and slack figures, then
-# sign-off's checks of routing, macros, supplies, constraints and slack on it
+# The routed slice: the router's own wiring, antenna, DRC and slack figures on its
+# extracted wires, then sign-off's placement, macro and supply checks. Sign-off's
+# routing and timing checks took over 15 minutes on the unfinished route, so they run
+# in the full sign-off run alone; constraints are checked by the early runs.
 ci-routed:
 	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_slice/6_final_report.txt $(BUILD)/mactx_slice/6_final_drc.rpt
 	$(MAKE) routed-result-selftest
-	signoff run signoff/mactx_slice.toml --only placement,routing,macros,grid,sdc,constrained,slack --out $(CI_OUT)/slice_routed
+	signoff run signoff/mactx_slice.toml --only placement,macros,grid --out $(CI_OUT)/slice_routed
 	$(MAKE) check-rules LEVEL=mactx_slice
 
 # Constraints and taps of each placed level

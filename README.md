@@ -82,8 +82,8 @@ counts as signed off. The ASAP7 platform is read from `$FLOW_HOME`.
 checks of both levels, the mutants of both levels (beside the rest, on CPUs
 0 to 6), the slice's flow at full size to its final routed database and the
 top's to placement, the early sign-off of each placed level, the router's
-results and sign-off's routing, macro, supply, constraint and slack checks on
-the routed slice, and the project's own checks (floorplan and scan targets,
+results on the routed slice (wiring, antennas, DRC, slack on its extracted
+wires) with sign-off's placement, macro and supply checks, and the project's own checks (floorplan and scan targets,
 scan shift simulation of every chain, manufacturability rules on the final
 slice, SLVT share, four-state reset run, placed timing, equivalence of the
 last netlists with the RTL), each with its test on a bad input. The flow is
