@@ -5,7 +5,7 @@ CHECKS_BUILD = build/checks
 PENDING ?= signoff/pending
 PYTHON ?= python3
 
-.PHONY: check-rules check-slvt check-fourstate check-scan \
+.PHONY: check-rules check-slvt check-fourstate check-scan check-flat check-flat-selftest \
         check-rules-selftest check-slvt-selftest check-fourstate-selftest check-scan-selftest checks-selftest
 
 # Manufacturability rules
@@ -180,4 +180,35 @@ check-scan-selftest:
 	test $$? -eq 2 || { echo "check-scan-selftest: the cut chain file was not refused"; exit 1; }
 	@echo "check-scan-selftest: the crossed chains failed and the cut chain file was refused, as they must"
 
-checks-selftest: check-rules-selftest check-slvt-selftest check-fourstate-selftest check-scan-selftest
+checks-selftest: check-rules-selftest check-slvt-selftest check-fourstate-selftest check-scan-selftest check-flat-selftest
+
+# Flat timing across the hierarchy
+# The top's netlist with each slice's netlist and parasitics, one corner a session. It
+# runs with LEVEL=mactx_top, for the kit's views of both corners.
+FLAT_BUILD = $(CHECKS_BUILD)/flat
+FLAT_FROM ?= build
+flat_files = FLAT_TOP_NETLIST=$(FLAT_FROM)/mactx_top/final/mactx_top.v \
+             FLAT_TOP_SPEF=$(FLAT_FROM)/mactx_top/final/mactx_top.spef \
+             FLAT_SLICE_NETLIST=$(FLAT_FROM)/mactx_slice/final/mactx_slice.v \
+             FLAT_SLICE_SPEF=$(FLAT_FROM)/mactx_slice/final/mactx_slice.spef \
+             FLAT_SDC=constraints/mactx_top.sdc
+
+check-flat:
+	@test "$(LEVEL)" = mactx_top || { echo "check-flat: give LEVEL=mactx_top"; exit 2; }
+	@mkdir -p $(FLAT_BUILD)
+	@for corner in SS FF; do \
+	    $(flat_files) FLAT_CORNER=$$corner FLAT_REPORT=$(FLAT_BUILD)/flat_$$corner.txt \
+	        $(PIN) $(PNR) signoff/scripts/flat_timing.tcl > $(FLAT_BUILD)/flat_$$corner.log 2>&1 \
+	        || { tail -n 20 $(FLAT_BUILD)/flat_$$corner.log; echo "check-flat: the run at $$corner failed"; exit 2; }; \
+	done
+	$(PYTHON) signoff/scripts/flat_timing.py $(FLAT_BUILD)/flat_SS.txt $(FLAT_BUILD)/flat_FF.txt --pending $(PENDING)
+
+# Misses that are not listed must fail, and a report cut short must be refused
+check-flat-selftest:
+	@$(PYTHON) signoff/scripts/flat_timing.py tests/cases/flat_timing_missed_SS.txt tests/cases/flat_timing_missed_FF.txt \
+	    --pending /dev/null; \
+	test $$? -eq 1 || { echo "check-flat-selftest: unlisted misses passed"; exit 1; }
+	@$(PYTHON) signoff/scripts/flat_timing.py tests/cases/flat_timing_cut_SS.txt tests/cases/flat_timing_missed_FF.txt \
+	    --pending /dev/null; \
+	test $$? -eq 2 || { echo "check-flat-selftest: a cut report was not refused"; exit 1; }
+	@echo "check-flat-selftest: the bad reports failed as they must"
