@@ -15,7 +15,9 @@ PIN = taskset -c $(CPUS)
 export THREADS
 
 include tools/tools.mk
+include tools/power.mk
 include signoff/scripts/checks.mk
+include signoff/scripts/power.mk
 include ci.mk
 
 .PHONY: all synth-slice floorplan-slice place-slice report-slice views-slice \

@@ -80,6 +80,8 @@ ci-checks:
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_top/1_synth.v
 	python3 signoff/scripts/placed_timing.py $(BUILD)/mactx_slice/3_place_report.txt $(BUILD)/mactx_top/3_place_report.txt
 	$(MAKE) placed-timing-selftest
+	$(MAKE) check-idle-power
+	$(MAKE) check-idle-power-selftest
 
 # A miss that is not listed must fail, and so must a report without its figures
 .PHONY: placed-timing-selftest

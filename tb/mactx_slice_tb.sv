@@ -201,6 +201,7 @@ module mactx_slice_tb;
   // Figures
   real line_rate_min = 1000.0;
   bit line_rate_printed;
+  realtime window_start_ns;
 
   function automatic bit [15:0] slice_addr(int offset);
     return {1'b0, slice_id, 12'(offset)};
@@ -629,6 +630,7 @@ module mactx_slice_tb;
     end
     waste_start = scoreboard.waste_now();
     slots_start = scoreboard.slots;
+    window_start_ns = $realtime;
     repeat (window) begin
       top_up(ports, 3, shortest, longest, ts_one_in, unit);
       @(tick);
@@ -719,6 +721,8 @@ module mactx_slice_tb;
     max_cycles = 12000;
     line_rate_window(16'h0001, 60, 1518, 300, 2000, percent, 8);
     line_rate_printed = 1;
+    $display("FIGURE load_start_ns %0.3f", window_start_ns);
+    $display("FIGURE load_end_ns %0.3f", $realtime);
     $display("workload 1x800G line rate %0.3f%%", percent);
     drain();
     set_calendar(mixed);
@@ -726,9 +730,9 @@ module mactx_slice_tb;
     $display("workload mixed calendar line rate %0.3f%%", percent);
     drain();
     expect_sleep();
-    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    $display("FIGURE idle_start_ns %0.3f", $realtime);
     wait_cycles(1500);
-    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
     repeat (400) begin
       top_up(busy, 2, 60, 9000, 8);
       @(tick);
