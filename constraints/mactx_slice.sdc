@@ -74,43 +74,57 @@ source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
 set on_gated [at_mean_arrival clk_gated]
 
+# Hold in hand at every port. In the top's timing the slice's registers are clocked
+# through the top's trunk as well, about 300 ps at the slow corner, and its 5% OCV moves
+# each port path's hold by up to 20 ps that the slice's own timing doesn't see. The
+# slice pays it, since it has rows beside its pins and the top's margins have none.
+set top_hold -20
+
 # Egress, 340 ps each way: the top's 300 ps plus 40 ps for the top's port buffer and wire
 set egress_in [get_ports {egr_valid egr_data* egr_sop* egr_eop* egr_bytes* egr_tsreq* egr_port*}]
 set_input_delay {*}$on_gated -max 340 $egress_in
-set_input_delay {*}$on_gated -min 0 $egress_in
+set_input_delay {*}$on_gated -min $top_hold $egress_in
 set egress_out [get_ports {egr_ready egr_space*}]
 set_output_delay {*}$on_clk -max 340 $egress_out
-set_output_delay {*}$on_clk -min 0 $egress_out
+set_output_delay {*}$on_clk -min $top_hold $egress_out
 
 # PCS, 410 ps each way: the top's 370 ps plus 40 ps
 set_input_delay {*}$on_clk -max 410 [get_ports pcs_ready]
-set_input_delay {*}$on_clk -min 0 [get_ports pcs_ready]
+set_input_delay {*}$on_clk -min $top_hold [get_ports pcs_ready]
 set_output_delay {*}$on_clk -max 410 [get_ports {pcs_valid pcs_port*}]
-set_output_delay {*}$on_clk -min 0 [get_ports {pcs_valid pcs_port*}]
+set_output_delay {*}$on_clk -min $top_hold [get_ports {pcs_valid pcs_port*}]
 set_output_delay {*}$on_gated -max 410 [get_ports {pcs_data* pcs_ctrl*}]
-set_output_delay {*}$on_gated -min 0 [get_ports {pcs_data* pcs_ctrl*}]
+set_output_delay {*}$on_gated -min $top_hold [get_ports {pcs_data* pcs_ctrl*}]
 
 # Ring, control frames, reset and slice number, 370 ps each way: the links are registered
 # at both ends, so each side gets half the period
-set north_in [get_ports {ring_req_in_* ring_rsp_in_* ctl_valid ctl_port* ctl_data* ctl_last rst_n slice_id*}]
+set north_in [get_ports {ring_req_in_* ring_rsp_in_* rst_n slice_id*}]
 set_input_delay {*}$on_clk -max 370 $north_in
-set_input_delay {*}$on_clk -min 0 $north_in
+set_input_delay {*}$on_clk -min $top_hold $north_in
+
+# Control beats, 300 ps in: the top's last link stage stands in the channel just north of
+# the slice, so its part is a clock-to-output and a short wire. The slice keeps the rest,
+# since ctl_valid enables the clock gates of the beat registers, whose clock arrives at
+# the gates about 100 ps ahead of the registers.
+set control_in [get_ports {ctl_valid ctl_port* ctl_data* ctl_last}]
+set_input_delay {*}$on_clk -max 300 $control_in
+set_input_delay {*}$on_clk -min $top_hold $control_in
 set north_out [get_ports {ring_req_out_* ring_rsp_out_* ctl_ready}]
 set_output_delay {*}$on_clk -max 370 $north_out
-set_output_delay {*}$on_clk -min 0 $north_out
+set_output_delay {*}$on_clk -min $top_hold $north_out
 
 # Timestamp events, 370 ps, as the other registered links
 set_output_delay {*}$on_gated -max 370 [get_ports ts_*]
-set_output_delay {*}$on_gated -min 0 [get_ports ts_*]
+set_output_delay {*}$on_gated -min $top_hold [get_ports ts_*]
 
 # Scan chains, 340 ps each way: the top's 300 ps plus 40 ps, as the egress
 set_input_delay {*}$on_gated -max 340 [get_ports scan_in*]
-set_input_delay {*}$on_gated -min 0 [get_ports scan_in*]
+set_input_delay {*}$on_gated -min $top_hold [get_ports scan_in*]
 set_output_delay {*}$on_gated -max 340 [get_ports scan_out*]
-set_output_delay {*}$on_gated -min 0 [get_ports scan_out*]
+set_output_delay {*}$on_gated -min $top_hold [get_ports scan_out*]
 
 # Root gate enable, 400 ps: the gate's latch is clocked about 280 ps before the slice's
 # registers, so of 740.7 ps less 25 ps uncertainty, 30 ps gate setup and 60 ps of top wire,
 # about 345 ps remain after the slice's clock arrival.
 set_output_delay {*}$on_clk -max 400 [get_ports clk_req]
-set_output_delay {*}$on_clk -min 0 [get_ports clk_req]
+set_output_delay {*}$on_clk -min $top_hold [get_ports clk_req]

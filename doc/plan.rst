@@ -377,8 +377,11 @@ Floorplan
 Slice
 ~~~~~
 
-The slice is sized from its cells and macros at 57% utilization, counting both
-over the core area.
+The slice was first sized from its cells and macros at 57% utilization,
+counting both over the core area. That first estimate is kept below. The
+routed slice runs at 50%: at 57% the router's estimate after placement put 15%
+of the die over what detailed routing fills, and the route did not close, while
+at 50% it put 5% there (see the runs' record of the slice's routing).
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +534,13 @@ Manufacturability rules) leaves room for minimum-width wires only, because the
 width table steps from 0.032 um straight to 0.16 um. M7 power therefore runs as
 bundles of minimum-width wires between the reserved tracks.
 
+The memories draw 4 mW (``fakeram7_64x256``) and 2 mW (``fakeregfile_64x64``)
+through their M4 rails, which is about 8 W/mm2 under the context memory. The
+core's M5 straps at 5.4 um crossed that memory only once or twice, and the drop
+there was 1.8%. Each memory therefore has M5 straps of its own over it, every
+2.16 um over a buffer memory and every 0.54 um over the context memory, joined
+to its M4 rails below and to the slice's M6 straps above.
+
 Each rail's bumps stand on a grid of 40 um or less, and the two rails' grids are
 offset by half a pitch. On the 275 x 1,180 um die that is about 7 by 30, or
 about 210 bumps a rail.
@@ -614,9 +624,19 @@ path and lengthens the slice's own.
      - the sum
 
 Skew is held to 120 ps across the hierarchy, between any two registers that
-exchange data, in a slice or across its boundary. ``clk_gated`` reaches its
-slice pin one root gate later than ``clk``, so the slice's ``clk`` tree is built
-to match.
+exchange data, in a slice or across its boundary. Inside a slice the two trees
+are built separately, and the ``clk`` tree, with a twentieth of the registers,
+comes out about 85 ps shorter than the ``clk_gated`` tree at the slow corner.
+Buffers after the slice's ``clk`` pin delay that tree until the mean arrivals of
+the two meet. ``clk_gated`` reaches its slice pin one root gate later than
+``clk``, so the top's tree delays each slice's ``clk`` branch by as much, and
+the registers of both trees are then clocked together.
+
+The clock buffers are SLVT. In LVT the slice's tree took 310 to 330 ps at the
+slow corner, over its 280 ps share. Each memory's clock pin gets a buffer of
+its own, fed from the tree two levels above the nearest leaf. The nearest leaf
+driver can be 55 um away from a memory's pin, deep in its channel, and a memory
+hung straight on that leaf was clocked 150 ps after the registers.
 
 Manufacturability rules
 -----------------------
@@ -716,12 +736,30 @@ internal links are registered at both ends, so each side gets half the period.
    * - ``pcs_*``, in and out
      - 410 ps
      - 370 + 40
-   * - ``ring_*``, ``ctl_*``, ``ts_*``, ``rst_n``, ``slice_id``, in and out
+   * - ``ring_*``, ``ts_*``, ``rst_n``, ``slice_id``, in and out, ``ctl_ready`` out
      - 370 ps
      - half of 740.7 ps
+   * - ``ctl_*`` in
+     - 300 ps
+     - below
    * - ``clk_req``, out
      - 400 ps
      - below
+
+The control beats come from the top's last link stage, which stands in the
+channel just north of the slice, so the top's part of that path is a
+clock-to-output and a short wire. ``ctl_valid`` enables the clock gates of the
+beat registers inside the slice, and those gates are clocked about 100 ps ahead
+of the registers. The slice therefore keeps 440 ps of the period and leaves
+300 ps outside.
+
+Every minimum delay of a slice is -20 ps, where the top's are 0. In the top's
+timing a slice's registers are clocked through the top's trunk as well, about
+300 ps at the slow corner, and its 5% OCV moves the hold of each port path by up
+to 20 ps that the slice's own timing doesn't see. The slice pays for it with
+hold buffers beside its pins, where it has rows. The top's margins beside the
+slices have none, and with 4,333 hold buffers there the top's global route
+overflowed (see the runs' record of the top's clock tree trials).
 
 ``clk_req`` goes from the slice's ``awake`` register to the root gate's enable
 without another register, and the gate's enable latch is clocked about 280 ps

@@ -27,6 +27,13 @@ detailed_route -check_only -output_drc $out/6_final_drc.rpt
 # Timing on extracted parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options
 write_spef $final/$::env(DESIGN).spef
+
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick when they are read: they are read again on the extracted wires. Read
+# before extraction, they kept a register from placement's estimate, and the report
+# showed port hold misses of up to 74 ps that sign-off did not see.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach command {
     report_wns
     report_tns

@@ -65,8 +65,32 @@ proc net_driver_location {net} {
     return {}
 }
 
+# Each memory gets a clock buffer of its own beside its clock pin, fed from the tree two
+# levels above the nearest leaf net, so that its clock comes with the registers' clock.
+# Hung straight on the nearest leaf net, a memory took that net 35 to 57 um into its
+# channel, and its clock came 150 ps after the registers' at the slow corner.
+# The net into the buffer or inverter that drives a net; none past a gate
+proc net_into_driver {net} {
+    foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inputs {}
+        foreach input [[$driver getInst] getITerms] {
+            if {[[$input getMTerm] getSigType] in {POWER GROUND}} continue
+            if {[$input isInputSignal]} { lappend inputs [$input getNet] }
+        }
+        if {[llength $inputs] == 1 && [lindex $inputs 0] ne "NULL"} { return [lindex $inputs 0] }
+    }
+    return ""
+}
+
 proc attach_macro_clocks {detached} {
     set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell [lindex $::env(CTS_BUFFERS) end]
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} { error "macro clocks: no cell $cell" }
+    set index 0
+    set ::macro_clock_nets {}
     foreach entry $detached {
         lassign $entry iterm name
         set root [$block findNet $name]
@@ -76,6 +100,7 @@ proc attach_macro_clocks {detached} {
         set best ""
         set best_distance 1e18
         foreach leaf [leaf_nets $root] {
+            if {[$leaf getName] in $::macro_clock_nets} continue
             set at [net_driver_location $leaf]
             if {$at eq ""} continue
             set distance [expr {abs([lindex $at 0] - $x) + abs([lindex $at 1] - $y)}]
@@ -85,8 +110,35 @@ proc attach_macro_clocks {detached} {
             }
         }
         if {$best eq ""} { error "macro clocks: no leaf net under $name for [[$iterm getInst] getName]" }
-        $iterm connect $best
-        puts [format "macro clocks: %s on %s, driver %.1f um away" [[$iterm getInst] getName] [$best getName] \
-            [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+
+        # The net two levels above the leaf: the buffer and its long wire to the pin take
+        # the place of a level of the tree
+        set feed $best
+        foreach level {1 2} {
+            set upper [net_into_driver $feed]
+            if {$upper eq "" || [$upper getBTerms] ne ""} break
+            set feed $upper
+        }
+        if {$feed eq $best} { error "macro clocks: no net above [$best getName]" }
+
+        # The buffer stands outside the memory, on its pin edge
+        set memory [$iterm getInst]
+        set box [$memory getBBox]
+        set bx [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 3 * $dbu : [$box xMax] + 3 * $dbu}]
+        set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$index"]
+        $buffer setLocation $bx $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block "macro_clock_net_$index"]
+        $net setSigType CLOCK
+        foreach buffer_pin [$buffer getITerms] {
+            set mterm [$buffer_pin getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            if {[$mterm getIoType] eq "OUTPUT"} { $buffer_pin connect $net } else { $buffer_pin connect $feed }
+        }
+        $iterm connect $net
+        lappend ::macro_clock_nets [$net getName]
+        puts [format "macro clocks: %s on its own buffer from %s, beside leaf %s %.1f um away" \
+            [$memory getName] [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+        incr index
     }
 }

@@ -16,10 +16,16 @@ if {$::env(DESIGN) eq "mactx_slice"} {
     add_pdn_connect -grid core -layers {M2 M5}
     add_pdn_connect -grid core -layers {M5 M6}
 
-    # Memories: their M4 rails meet the M5 straps that cross them
-    define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeregfile_64x64} \
-        -halo [lrepeat 4 $::env(MACRO_HALO)]
-    add_pdn_connect -grid memories -layers {M4 M5}
+    # Memories: their M4 rails meet M5 straps of their own, closer than the core's
+    # The sign-off counts 4 mW in each buffer memory and 2 mW in the context memory, which
+    # is 8 W/mm2 under the context memory. With the core's straps alone, one or two M5
+    # straps crossed it and the drop there was 1.8% of the supply.
+    foreach {cell pitch} {fakeram7_64x256 2.16 fakeregfile_64x64 0.54} {
+        define_pdn_grid -name $cell -voltage_domains CORE -macro -cells $cell -halo [lrepeat 4 $::env(MACRO_HALO)]
+        add_pdn_stripe -grid $cell -layer M5 -width 0.12 -spacing 0.072 -pitch $pitch -offset 0.27
+        add_pdn_connect -grid $cell -layers {M4 M5}
+        add_pdn_connect -grid $cell -layers {M5 M6}
+    }
 } else {
     source flow/pdn_top.tcl
 }

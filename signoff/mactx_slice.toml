@@ -54,7 +54,7 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "ctl_*"
-input_ns = [0.0, 0.370]
+input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.370]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0

@@ -49,10 +49,12 @@ export SLVT_LIMIT = 22
 # Timing of the flow
 export FLOW_CORNER = SS
 
-# Clock tree: LVT buffers, the strongest at the root, and leaf clusters of at most 16
-# registers within 25 um, so that each leaf net stays short and its slew sharp
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
-export CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Clock tree: SLVT buffers, the strongest at the root, and leaf clusters of at most 16
+# registers within 25 um, so that each leaf net stays short and its slew sharp. In LVT the
+# slice's tree took 310 to 330 ps at the slow corner, against its 280 ps share of the
+# insertion budget; the buffers are about 2% of the cells.
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 25
 

@@ -4,8 +4,10 @@ export DESIGN = mactx_slice
 export SDC = constraints/mactx_slice.sdc
 export BLOCKS =
 
-# Floorplan: cells and macros fill 57% of the core; the core is about twice as wide as tall
-export CORE_UTILIZATION = 57
+# Floorplan: cells and macros fill 50% of the core; the core is about twice as wide as tall.
+# At the plan's 57% the router's estimate after placement put 15% of the die over what
+# detailed routing fills, and the route did not close; at 50% it put 5% there.
+export CORE_UTILIZATION = 50
 export ASPECT_RATIO = 0.49
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
