@@ -56,7 +56,7 @@ report_checks -path_delay max -group_path_count 5 > [file rootname $report]_setu
 report_checks -path_delay min -group_path_count 5 > [file rootname $report]_hold.txt
 
 # Insertion and skew are those of the tree itself, without the OCV derates of the slack
-reset_timing_derate
+unset_timing_derate
 set file [open $report a]
 puts $file "clock latency without derates"
 close $file
