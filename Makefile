@@ -77,6 +77,10 @@ export BLOCK_LIBS_SS = $(SLICE_DIR)/mactx_slice_SS.lib
 export BLOCK_LIBS_TT = $(SLICE_DIR)/mactx_slice_TT.lib
 export BLOCK_LIBS_FF = $(SLICE_DIR)/mactx_slice_FF.lib
 export SLICE_PINS = $(SLICE_DIR)/pins.json
+
+# The top's GDS takes in the slice's own
+BLOCK_GDS = $(SLICE_DIR)/final/mactx_slice.gds
+CELL_GDS += $(BLOCK_GDS)
 BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_TT) $(BLOCK_LIBS_FF) $(SLICE_PINS)
 
 # The slice is made in a clean environment, so that none of the top's settings reach it.
@@ -96,6 +100,7 @@ endif
 export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
+TOP_CLOCK = $(if $(filter mactx_top,$(LEVEL)),flow/top_clock.tcl)
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: synth floorplan place report cts grt route final views image image-routed run
@@ -135,7 +140,7 @@ ROUTED = FLOW_CORNERS="$(ROUTE_CORNERS)" FLOW_MODE=$(ROUTE_MODE)
 ROUTE_TOOLS = $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)
 
 $(LEVEL_DIR)/4_cts.odb: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/cts.tcl flow/macro_clock.tcl flow/padding.tcl $(ROUTE_TOOLS))
+        flow/cts.tcl flow/macro_clock.tcl flow/padding.tcl $(ROUTE_TOOLS) $(TOP_CLOCK))
 	$(ROUTED) $(PIN) $(PNR) flow/cts.tcl 2>&1 | tee $(LEVEL_DIR)/4_cts.log
 
 $(LEVEL_DIR)/5_1_grt.odb: $(call stamps,$(LEVEL_DIR)/4_cts.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
@@ -147,7 +152,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
 $(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS))
+        flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 
 # Views of a placed block: each corner's timing model in a session of its own, so that

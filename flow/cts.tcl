@@ -32,6 +32,7 @@ if {$::env(DESIGN) eq "mactx_top"} {
 }
 
 # Tree
+if {$::env(DESIGN) eq "mactx_top"} { source flow/top_clock.tcl }
 source flow/macro_clock.tcl
 set macro_clocks [detach_macro_clocks]
 
