@@ -43,21 +43,23 @@ ci-mutants:
 	taskset -c $(MUTANT_CPUS) signoff run signoff/mactx_slice.toml --only mutants --out $(CI_OUT)/slice_mutants
 	taskset -c $(MUTANT_CPUS) signoff run signoff/mactx_top.toml --only mutants --out $(CI_OUT)/top_mutants
 
-# The flow at full size, as far as it goes: the slice to its final routed database
-# and its views, the top to placement on those views
+# The flow at full size: the slice to its final routed database and its views, then
+# the top on those views to its own
 ci-flow:
 	$(MAKE) final-slice report-slice
-	$(MAKE) place-top report-top
+	$(MAKE) final-top report-top
 
-# The routed slice: the router's own wiring, antenna, DRC and slack figures on its
-# extracted wires, then sign-off's placement, macro and supply checks. Sign-off's
-# routing and timing checks took over 15 minutes on the unfinished route, so they run
-# in the full sign-off run alone; constraints are checked by the early runs.
+# The routed levels: the router's own wiring, antenna, DRC and slack figures on the
+# extracted wires, sign-off's placement, macro and supply checks, and the rules check.
+# Sign-off's routing and timing checks take most of a full run, so they stay there.
 ci-routed:
 	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_slice/6_final_report.txt $(BUILD)/mactx_slice/6_final_drc.rpt
+	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_top/6_final_report.txt $(BUILD)/mactx_top/6_final_drc.rpt
 	$(MAKE) routed-result-selftest
 	signoff run signoff/mactx_slice.toml --only placement,macros,grid --out $(CI_OUT)/slice_routed
+	signoff run signoff/mactx_top.toml --only placement,macros,grid --out $(CI_OUT)/top_routed
 	$(MAKE) check-rules LEVEL=mactx_slice
+	$(MAKE) check-rules LEVEL=mactx_top
 
 # Constraints and taps of each placed level
 ci-early:
@@ -74,7 +76,8 @@ ci-checks:
 	$(MAKE) check-scan LEVEL=mactx_slice
 	$(MAKE) check-scan LEVEL=mactx_top
 	$(MAKE) check-equiv LEVEL=mactx_slice
-	$(MAKE) check-equiv LEVEL=mactx_top NETLIST=$(BUILD)/checks/scan/mactx_top/3_place.v
+	$(MAKE) check-equiv LEVEL=mactx_top
+	$(MAKE) check-flat LEVEL=mactx_top
 	$(MAKE) check-equiv-selftest
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_slice/1_synth.v
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_top/1_synth.v
