@@ -142,3 +142,80 @@ at their pins, 24 s).
 Not run on this database: the flat timing across the hierarchy and the idle
 power ratio. The sign-off run's power check gave 144 mW on the workload
 (estimate: the memories' power is only what their views state).
+
+Utilization of 50%
+------------------
+
+The router's own estimate after placement (``check_routability``) showed the
+cause in five minutes, where a detailed route took an hour. At 57% it put 15%
+of the die over what detailed routing fills with ease, and it found the same
+crowded places as the unfinished route: the mouths of the channels of groups 1
+and 3, where the memory rows meet the middle band::
+
+    [INFO GRT-9041] The design will route, but it is crowded: one in ten such dies stayed open. A first detailed routing leaves 40800 violations among 111435 nets ...
+    15% of the die asks for over 100%, and what passes 115% adds up to 1729 tracks.
+
+Two placements were compared on 4 threads, the same netlist in both: the core
+at 50%, and the core at 50% with blockages of 30% density over 10 um of the
+band at every channel mouth. The first gave 5% of the die over 100% and 428
+tracks over 115%, the second 7% and 681 tracks, with the crowding moved into
+the band. The mouth blockages were dropped and the slice now runs at 50%. The
+die grew from 326.6 x 162.0 um to 348.2 x 172.8 um.
+
+The same run brought the clock changes of the plan's clock structure: SLVT
+clock buffers, the ``clk`` tree delayed by three buffers to meet the mean
+arrival of ``clk_gated``, a buffer of its own for each memory's clock pin, the
+trunk nets held to M5 and M6, and the memories' own M5 straps. Before the
+``clk`` tree was delayed, a trial tree gave hold misses of up to 150 ps on the
+paths from ``clk`` to ``clk_gated`` registers, because the ``clk`` tree came
+out 85 ps shorter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - 57%, commit e9dc019 flow
+     - 50%, commit ac0a63c
+   * - cells after placement
+     - 107,734
+     - 104,879
+   * - placed WNS (ideal clocks)
+     - -20.2 ps
+     - -15.2 ps
+   * - estimate after placement
+     - 15% of the die over 100%
+     - 5% over 100%
+   * - clock tree latency at SS, ``clk_gated``
+     - not kept
+     - 264 to 290 ps
+   * - global route
+     - 18% over capacity, WNS -54.0 ps, 20 minutes
+     - no overflow, WNS 0 (worst +5.3 ps), hold +15.0 ps, 1 minute
+   * - detailed route
+     - 19,302 violations after 6 rounds
+     - 0 violations, 71 s on 8 threads
+   * - wiring faults, antennas
+     - 116, not kept
+     - 0, 0
+   * - extracted setup (flow's report)
+     - +79 ps
+     - +84 ps
+   * - trunk nets off their layers
+     - 684 of 856
+     - 0 of 728
+   * - padding faults
+     - 0
+     - 0
+   * - cell area, utilization
+     - 31,933 um2
+     - 31,161 um2, 54% of the core
+   * - SLVT share of cells
+     - 19.2%
+     - 18.5%
+
+The flow's own extracted report still shows hold misses of up to 74 ps, on
+input ports at the slow corner with both corners loaded. They come from the
+register that the constraints take as the mean arrival of each clock, which
+is picked when the constraints are read. Reading them again after extraction
+did not change the figure. Sign-off times each corner in a session of its own
+and is the judge of hold.
