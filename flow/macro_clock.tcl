@@ -1,5 +1,6 @@
 # Memory clock pins: taken off the clock before the tree is built and joined to the
-# nearest leaf net of their own tree afterwards.
+# tree near the nearest leaf net afterwards. The hardened slices at the top stay on
+# the tree, which balances them by their timing models.
 #
 # The tree builder balances the memories as sinks of their own, and at the fast
 # corner it clocked them about 60 ps after the write buffer registers that drive
@@ -10,7 +11,7 @@ proc detach_macro_clocks {} {
     set detached {}
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {![$master isBlock]} continue
+        if {![$master isBlock] || [$master getName] in $::env(BLOCKS)} continue
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
             set net [$iterm getNet]
