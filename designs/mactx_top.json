@@ -81,7 +81,9 @@
       "+test=timestamps",
       "+test=config",
       "+test=resets",
-      "+test=tod_handshake"
+      "+test=tod_handshake",
+      "+test=errors",
+      "+test=packed"
     ]
   },
   "spec": "doc/interface.rst",

@@ -371,6 +371,7 @@ package mactx_tb_pkg;
     bit [31:0] sa_low;
     longint seen_total;
     int refresh_frames;
+    int refreshes[128];
 
     function new();
       reset();
@@ -463,6 +464,7 @@ package mactx_tb_pkg;
       end
       if (!requested_since[port]) begin
         refresh_frames++;
+        refreshes[port]++;
         if (paused[port] == 0 || refresh == 0)
           fail($sformatf("pause frame of port %0d with no request and %s", port,
                          refresh == 0 ? "refresh off" : "no paused class"));

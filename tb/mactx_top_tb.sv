@@ -16,6 +16,9 @@ module mactx_top_tb;
   localparam int CAL_ACTIVE = 'h040;
   localparam int TX_FRAMES = 'h100;
   localparam int TX_ERRORS = 'h101;
+  localparam int FORMAT_ERRORS = 'h102;
+  localparam int UNDERRUNS = 'h103;
+  localparam int WORDS_DROPPED = 'h104;
   localparam int CTL_FRAMES = 'h105;
   localparam int CTL_DROPPED = 'h106;
 
@@ -144,6 +147,10 @@ module mactx_top_tb;
   longint reset_end = -100;
   longint tod_reset_end_ns = -1000;
   bit outputs_known;
+  int expected_format_errors[SLICES];
+  int expected_underruns[SLICES];
+  int expected_words_dropped[SLICES];
+  int accepted_words[SLICES];
 
   // PCS cadence per slice
   int cadence_add = 125;
@@ -237,6 +244,9 @@ module mactx_top_tb;
       scoreboard[s].ts_port.delete();
       scoreboard[s].ts_lane.delete();
       calendar[s].reset();
+      expected_format_errors[s] = 0;
+      expected_underruns[s] = 0;
+      expected_words_dropped[s] = 0;
     end
   endfunction
 
@@ -325,6 +335,7 @@ module mactx_top_tb;
     // egress transfers
     for (int s = 0; s < SLICES; s++)
       if (egr_valid[s] && egr_ready[s] === 1'b1 && held[s] != null) begin
+        accepted_words[s]++;
         if (!held[s].expect_drop) begin
           foreach (held[s].started[i])
             scoreboard[s].expect_frame(held[s].started[i]);
@@ -524,6 +535,79 @@ module mactx_top_tb;
       fail($sformatf("slice %0d: the calendar apply did not take effect", s));
   endtask
 
+  // Shadow calendars of several slices, applied together
+  task automatic write_shadow(int s, int entries[$]);
+    reg_write(slice_reg(s, CAL_LAST), entries.size() - 1);
+    calendar[s].shadow_last = entries.size() - 1;
+    foreach (entries[i]) begin
+      reg_write(slice_reg(s, CAL_ENTRY + i), entries[i]);
+      calendar[s].shadow[i] = entries[i];
+    end
+  endtask
+
+  task automatic apply_shadows(bit [SLICES-1:0] slices);
+    int waited = 0;
+    bit pending = 1;
+    for (int s = 0; s < SLICES; s++)
+      if (slices[s]) begin
+        reg_write(slice_reg(s, CAL_APPLY), 1);
+        calendar[s].apply(cycle - 40);
+        gen[s].blocked = ~calendar[s].members(calendar[s].shadow, calendar[s].shadow_last);
+      end
+    while (pending && waited < 2000) begin
+      @(tick);
+      waited++;
+      pending = 0;
+      for (int s = 0; s < SLICES; s++)
+        pending |= slices[s] && calendar[s].pending;
+    end
+    for (int s = 0; s < SLICES; s++)
+      if (slices[s]) begin
+        gen[s].blocked = 0;
+        if (calendar[s].pending)
+          fail($sformatf("slice %0d: the calendar apply did not take effect", s));
+      end
+  endtask
+
+  // Hand-made egress words
+  function automatic tb_word new_word(int port);
+    tb_word word = new;
+    word.port = port;
+    return word;
+  endfunction
+
+  // Bytes of `frame` from `offset` on in `lane`, with the start and end tags
+  function automatic void put_lane(tb_word word, int lane, tb_frame frame, int offset);
+    int count = frame.data.size() - offset;
+    if (count > 8)
+      count = 8;
+    for (int i = 0; i < count; i++)
+      word.data[64 * lane + 8 * i +: 8] = frame.data[offset + i];
+    if (offset == 0) begin
+      word.sop[lane] = 1;
+      word.tsreq[lane] = frame.tsreq;
+    end
+    if (offset + count == frame.data.size()) begin
+      word.eop[lane] = 1;
+      word.bytes[3 * lane +: 3] = 3'(count - 1);
+    end
+  endfunction
+
+  function automatic void put_lanes(tb_word word, int first, int last, tb_frame frame, int offset);
+    for (int lane = first; lane <= last; lane++)
+      put_lane(word, lane, frame, offset + 8 * (lane - first));
+  endfunction
+
+  task automatic wait_words_taken();
+    bit busy = 1;
+    while (busy) begin
+      @(tick);
+      busy = 0;
+      for (int s = 0; s < SLICES; s++)
+        busy |= manual_words[s].size() > 0 || held[s] != null;
+    end
+  endtask
+
   task automatic top_up(int s, bit [15:0] ports, int depth, int shortest, int longest, int ts_one_in = 0);
     // The draws are made one by one, since simulators order the arguments of a call differently.
     for (int p = 0; p < 16; p++)
@@ -565,6 +649,9 @@ module mactx_top_tb;
   task automatic check_slice_counters(int s, bit [31:0] ctl_dropped = 0);
     reg_expect(slice_reg(s, TX_FRAMES), 32'(scoreboard[s].tx_frames), $sformatf("slice %0d TX_FRAMES", s));
     reg_expect(slice_reg(s, TX_ERRORS), 32'(scoreboard[s].tx_errors), $sformatf("slice %0d TX_ERRORS", s));
+    reg_expect(slice_reg(s, FORMAT_ERRORS), 32'(expected_format_errors[s]), $sformatf("slice %0d FORMAT_ERRORS", s));
+    reg_expect(slice_reg(s, UNDERRUNS), 32'(expected_underruns[s]), $sformatf("slice %0d UNDERRUNS", s));
+    reg_expect(slice_reg(s, WORDS_DROPPED), 32'(expected_words_dropped[s]), $sformatf("slice %0d WORDS_DROPPED", s));
     reg_expect(slice_reg(s, CTL_FRAMES), 32'(scoreboard[s].ctl_frames), $sformatf("slice %0d CTL_FRAMES", s));
     reg_expect(slice_reg(s, CTL_DROPPED), ctl_dropped, $sformatf("slice %0d CTL_DROPPED", s));
   endtask
@@ -861,7 +948,7 @@ module mactx_top_tb;
     // Every port of every slice, with refresh off: pause one class, resume it, pause the
     // next class, then set all eight classes. A frame then carries exactly the classes of
     // its own requests.
-    max_cycles = cycle + 16000;
+    max_cycles = cycle + 20000;
     for (int s = 2; s < 8; s++)
       set_calendar(s, sixteen);
     for (int pass = 0; pass < 4; pass++) begin
@@ -880,6 +967,33 @@ module mactx_top_tb;
       if (pfc.unsent() != 0)
         fail($sformatf("pass %0d over all ports: %0d ports still wait for their pause frame", pass, pfc.unsent()));
     end
+
+    // Every port now has class 0 paused. With refresh on again, each port must be
+    // refreshed at least twice, which takes its countdown from the full interval to zero.
+    reg_write(PFC_REFRESH, 4);
+    pfc.refresh = 4;
+    foreach (pfc.refreshes[p]) begin
+      pfc.refreshes[p] = 0;
+      pfc.interval_checked[p] = 0;
+    end
+    wait_cycles(3200);
+    foreach (pfc.refreshes[p])
+      if (pfc.refreshes[p] < 2)
+        fail($sformatf("port %0d has a paused class but was refreshed %0d times in 3,200 cycles at an interval of 1,024",
+                       p, pfc.refreshes[p]));
+
+    // Ports already marked pending still get their frame after refresh stops.
+    reg_write(PFC_REFRESH, 0);
+    begin
+      longint seen_before = -1;
+      int waited = 0;
+      while (seen_before != pfc.seen_total && waited < 3000) begin
+        seen_before = pfc.seen_total;
+        wait_cycles(150);
+        waited += 150;
+      end
+    end
+    pfc.refresh = 0;
 
     drain();
     reg_expect(PFC_SENT, 32'(pfc.seen_total + dropped_slice3), "PFC_SENT after all ports");
@@ -1029,6 +1143,302 @@ module mactx_top_tb;
     end
     cfg_ready_percent = 100;
   endtask
+
+  // Eight words that each break one format rule, and a good frame after them
+  function automatic void queue_format_errors(int s);
+    tb_word word;
+    tb_frame first_cut = make_frame(0, 200);
+    tb_frame second = make_frame(0, 100);
+    tb_frame gap_before = make_frame(0, 32);
+    tb_frame gap_after = make_frame(0, 80);
+    tb_frame empty_lane = make_frame(0, 40);
+    tb_frame stray_end = make_frame(0, 24);
+    tb_frame start_a = make_frame(0, 16);
+    tb_frame start_b = make_frame(0, 16);
+    tb_frame start_c = make_frame(0, 16);
+    tb_frame lead = make_frame(0, 24);
+    tb_frame long_frame = make_frame(0, 150);
+    tb_frame end_a = make_frame(0, 16);
+    tb_frame end_b = make_frame(0, 16);
+    tb_frame open_cut = make_frame(0, 200);
+    tb_frame lane_zero = make_frame(0, 40);
+    tb_frame good = make_frame(0, 300);
+
+    // start while a frame is open
+    first_cut.keep_bytes = 152;
+    word = new_word(0);
+    put_lanes(word, 0, 15, first_cut, 0);
+    word.started.push_back(first_cut);
+    manual_words[s].push_back(word);
+    word = new_word(0);
+    put_lanes(word, 0, 2, first_cut, 128);
+    put_lanes(word, 3, 15, second, 0);
+    manual_words[s].push_back(word);
+
+    // no start in lane 0 while no frame is open
+    word = new_word(0);
+    put_lanes(word, 0, 3, second, 8);
+    manual_words[s].push_back(word);
+
+    // start after an empty lane
+    word = new_word(0);
+    put_lanes(word, 0, 3, gap_before, 0);
+    put_lanes(word, 5, 14, gap_after, 0);
+    word.started.push_back(gap_before);
+    manual_words[s].push_back(word);
+
+    // lane 0 empty while no frame is open
+    word = new_word(0);
+    put_lanes(word, 2, 6, empty_lane, 0);
+    manual_words[s].push_back(word);
+
+    // end while no frame is open
+    word = new_word(0);
+    put_lanes(word, 0, 2, stray_end, 0);
+    put_lanes(word, 3, 3, empty_lane, 32);
+    word.started.push_back(stray_end);
+    manual_words[s].push_back(word);
+
+    // third start
+    word = new_word(0);
+    put_lanes(word, 0, 1, start_a, 0);
+    put_lanes(word, 2, 3, start_b, 0);
+    put_lanes(word, 4, 5, start_c, 0);
+    word.started.push_back(start_a);
+    word.started.push_back(start_b);
+    manual_words[s].push_back(word);
+
+    // third end, which cuts a frame after its first lane
+    end_b.keep_bytes = 8;
+    word = new_word(0);
+    put_lanes(word, 0, 2, lead, 0);
+    put_lanes(word, 3, 15, long_frame, 0);
+    word.started.push_back(lead);
+    word.started.push_back(long_frame);
+    manual_words[s].push_back(word);
+    word = new_word(0);
+    put_lanes(word, 0, 5, long_frame, 104);
+    put_lanes(word, 6, 7, end_a, 0);
+    put_lanes(word, 8, 9, end_b, 0);
+    word.started.push_back(end_a);
+    word.started.push_back(end_b);
+    manual_words[s].push_back(word);
+
+    // start in lane 0 while a frame is open
+    open_cut.keep_bytes = 128;
+    word = new_word(0);
+    put_lanes(word, 0, 15, open_cut, 0);
+    word.started.push_back(open_cut);
+    manual_words[s].push_back(word);
+    word = new_word(0);
+    put_lanes(word, 0, 4, lane_zero, 0);
+    manual_words[s].push_back(word);
+
+    // third start in every lane, after a one-lane frame and a frame up to it; the
+    // third frame runs past the word, so no third end is in the word
+    for (int lane = 2; lane < 16; lane++) begin
+      tb_frame one_lane = make_frame(0, random_range(1, 8));
+      tb_frame middle = make_frame(0, 8 * (lane - 1));
+      word = new_word(0);
+      put_lanes(word, 0, 0, one_lane, 0);
+      put_lanes(word, 1, lane - 1, middle, 0);
+      put_lanes(word, lane, 15, make_frame(0, 8 * (17 - lane)), 0);
+      word.started.push_back(one_lane);
+      word.started.push_back(middle);
+      manual_words[s].push_back(word);
+      expected_format_errors[s]++;
+    end
+
+    // start in lane 0 while a frame that began late in the word before, or two words
+    // before, is open: the word keeps no lane
+    for (int first = 2; first < 16; first += 6) begin
+      tb_frame lead_in = make_frame(0, 8 * first);
+      tb_frame cut = make_frame(0, 400);
+      cut.keep_bytes = 8 * (16 - first);
+      word = new_word(0);
+      put_lanes(word, 0, first - 1, lead_in, 0);
+      put_lanes(word, first, 15, cut, 0);
+      word.started.push_back(lead_in);
+      word.started.push_back(cut);
+      manual_words[s].push_back(word);
+      if (first == 14) begin
+        cut.keep_bytes += 128;
+        word = new_word(0);
+        put_lanes(word, 0, 15, cut, 16);
+        manual_words[s].push_back(word);
+      end
+      word = new_word(0);
+      put_lanes(word, 0, 3, make_frame(0, 32), 0);
+      manual_words[s].push_back(word);
+      expected_format_errors[s]++;
+    end
+
+    // recovery
+    word = new_word(0);
+    put_lanes(word, 0, 15, good, 0);
+    word.started.push_back(good);
+    manual_words[s].push_back(word);
+    word = new_word(0);
+    put_lanes(word, 0, 15, good, 128);
+    manual_words[s].push_back(word);
+    word = new_word(0);
+    put_lanes(word, 0, 5, good, 256);
+    manual_words[s].push_back(word);
+    expected_format_errors[s] += 8;
+  endfunction
+
+  // Format errors, underrun, dropped words and egress space on all slices at once
+  task automatic run_errors();
+    tb_word parts[SLICES][$];
+    max_cycles = 6000;
+
+    for (int s = 0; s < SLICES; s++)
+      queue_format_errors(s);
+    wait_words_taken();
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      if (scoreboard[s].tx_errors != 6)
+        fail($sformatf("slice %0d: %0d error lanes seen after the format errors, expected 6", s,
+                       scoreboard[s].tx_errors));
+
+    // underrun: two words, then a long pause
+    for (int s = 0; s < SLICES; s++) begin
+      tb_frame starved = make_frame(0, 3000);
+      starved.may_truncate = 1;
+      starved.truncate_unit = 128;
+      gen[s].add(starved);
+      while (!gen[s].idle())
+        parts[s].push_back(gen[s].build(0));
+      manual_words[s].push_back(parts[s].pop_front());
+      manual_words[s].push_back(parts[s].pop_front());
+      expected_underruns[s]++;
+    end
+    wait_cycles(150);
+    for (int s = 0; s < SLICES; s++) begin
+      foreach (parts[s][i])
+        parts[s][i].started.delete();
+      while (parts[s].size() > 0)
+        manual_words[s].push_back(parts[s].pop_front());
+    end
+    wait_words_taken();
+    drain();
+    for (int s = 0; s < SLICES; s++)
+      if (scoreboard[s].tx_errors != 7)
+        fail($sformatf("slice %0d: %0d error lanes seen after the underrun, expected 7", s, scoreboard[s].tx_errors));
+
+    // The discarded words leave the buffer only as slots read past them, so a
+    // frame is sent after them before the buffer is expected empty.
+    for (int s = 0; s < SLICES; s++)
+      gen[s].add(make_frame(0, 500));
+    drain();
+
+    // a word for a port outside the calendar
+    for (int s = 0; s < SLICES; s++) begin
+      tb_word word = new_word(3);
+      put_lanes(word, 0, 7, make_frame(3, 64), 0);
+      word.expect_drop = 1;
+      word.ignore_space = 1;
+      manual_words[s].push_back(word);
+      expected_words_dropped[s]++;
+    end
+    wait_words_taken();
+
+    // With no slot requests, a sender that presents a word in every cycle in which
+    // egr_space is high gets exactly seven words in.
+    cadence_on = 0;
+    wait_cycles(30);
+    for (int s = 0; s < SLICES; s++) begin
+      accepted_words[s] = 0;
+      gen[s].add(make_frame(0, 2000));
+    end
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) begin
+      if (accepted_words[s] != 7)
+        fail($sformatf("slice %0d: egr_space let in %0d words in a row with no slot requests, expected 7", s,
+                       accepted_words[s]));
+      if (egr_space[16 * s] !== 1'b0)
+        fail($sformatf("slice %0d: egr_space[0] high while port 0 holds seven words", s));
+    end
+    cadence_on = 8'hFF;
+    drain();
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++)
+      check_slice_counters(s);
+  endtask
+
+  // Every slice on a 32-entry calendar of short frames, then packed minimum frames, then removals
+  task automatic run_packed();
+    int one[$] = '{0};
+    int mixed[$] = '{0, 4, 0, 5, 0, 4, 0, 6};
+    max_cycles = 16000;
+
+    for (int s = 0; s < SLICES; s++) begin
+      int spread[$];
+      for (int i = 0; i < 32; i++)
+        spread.push_back((7 * i + 3 * s) % 16);
+      write_shadow(s, spread);
+    end
+    apply_shadows(8'hFF);
+    repeat (1200) begin
+      for (int s = 0; s < SLICES; s++)
+        top_up(s, 16'hFFFF, 2, 60, 400, 16);
+      @(tick);
+    end
+    drain();
+
+    // back to 1x800G: fifteen ports leave each calendar
+    for (int s = 0; s < SLICES; s++)
+      write_shadow(s, one);
+    apply_shadows(8'hFF);
+    repeat (500) begin
+      for (int s = 0; s < SLICES; s++)
+        top_up(s, 16'h0001, 2, 60, 64);
+      @(tick);
+    end
+    drain();
+
+    // three ports join, then leave while port 0 is busy
+    for (int s = 0; s < SLICES; s++)
+      write_shadow(s, mixed);
+    apply_shadows(8'hFF);
+    repeat (300) begin
+      for (int s = 0; s < SLICES; s++)
+        top_up(s, 16'h0071, 2, 60, 300);
+      @(tick);
+    end
+    while (!traffic_quiet(16'h0070)) begin
+      for (int s = 0; s < SLICES; s++)
+        top_up(s, 16'h0001, 2, 60, 300);
+      @(tick);
+    end
+    for (int s = 0; s < SLICES; s++)
+      write_shadow(s, one);
+    fork
+      apply_shadows(8'hFF);
+      repeat (200) begin
+        for (int s = 0; s < SLICES; s++)
+          top_up(s, 16'h0001, 2, 60, 300);
+        @(tick);
+      end
+    join
+    drain();
+    wait_cycles(20);
+    for (int s = 0; s < SLICES; s++)
+      check_slice_counters(s);
+  endtask
+
+  // No frame of these ports is queued, presented or still on its way out
+  function automatic bit traffic_quiet(bit [15:0] ports);
+    for (int s = 0; s < SLICES; s++) begin
+      if (held[s] != null && ports[held[s].port])
+        return 0;
+      for (int p = 0; p < 16; p++)
+        if (ports[p] && (gen[s].has_work(p) || scoreboard[s].ports[p].expect_data.size() > 0
+                         || scoreboard[s].ports[p].open))
+          return 0;
+    end
+    return 1;
+  endfunction
 
   // Core reset alone, ToD reset alone, both together, each at its minimum length
   task automatic run_resets();
@@ -1199,6 +1609,8 @@ module mactx_top_tb;
     wait_cycles(12);
     case (test_name)
       "workload": run_workload();
+      "errors": run_errors();
+      "packed": run_packed();
       "pfc": run_pfc();
       "timestamps": run_timestamps();
       "config": run_config();
