@@ -126,7 +126,7 @@ $(LEVEL_DIR)/2_floorplan.odb: $(call stamps,$(LEVEL_DIR)/1_synth.v $(LOAD) $(CON
 	$(PIN) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/2_floorplan.log
 
 $(LEVEL_DIR)/3_place.odb: $(call stamps,$(LEVEL_DIR)/2_floorplan.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/place.tcl flow/links.tcl flow/scan.tcl flow/padding.tcl tools/place_settings.tcl)
+        flow/place.tcl flow/links.tcl flow/scan.tcl flow/padding.tcl flow/slvt.tcl tools/place_settings.tcl)
 	$(PIN) $(PNR) flow/place.tcl 2>&1 | tee $(LEVEL_DIR)/3_place.log
 
 $(LEVEL_DIR)/3_place_report.txt: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/report.tcl tools/congestion.tcl)
@@ -144,7 +144,7 @@ $(LEVEL_DIR)/4_cts.odb: $(call stamps,$(LEVEL_DIR)/3_place.odb $(LOAD) $(CONFIG)
 	$(ROUTED) $(PIN) $(PNR) flow/cts.tcl 2>&1 | tee $(LEVEL_DIR)/4_cts.log
 
 $(LEVEL_DIR)/5_1_grt.odb: $(call stamps,$(LEVEL_DIR)/4_cts.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/global_route.tcl flow/padding.tcl $(ROUTE_TOOLS))
+        flow/global_route.tcl flow/padding.tcl flow/slvt.tcl $(ROUTE_TOOLS))
 	$(ROUTED) $(PIN) $(PNR) flow/global_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_1_grt.log
 
 $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \

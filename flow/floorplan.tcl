@@ -58,8 +58,12 @@ suppress_message PPL 70
 source $out/pins.tcl
 
 # Taps, with rows cut around the macros
+# The rows stop one row further from a macro's top and bottom than the halo. With rows
+# right at the halo, the first supply rail beside a memory row lay on the ends of the M5
+# straps and got no via, so it was fed along 200 um of M1 and M2 and dropped 10.7 mV
+# (1.5% of the supply).
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-    -halo_width_x $::env(ROW_HALO_X) -halo_width_y $::env(MACRO_HALO)
+    -halo_width_x $::env(ROW_HALO_X) -halo_width_y [expr {$::env(MACRO_HALO) + 0.27}]
 
 source flow/pdn.tcl
 if {$::env(RESERVED_LAYER) ne ""} { source flow/tracks.tcl }

@@ -21,6 +21,8 @@ repair_design {*}$repair_design_options
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source flow/slvt.tcl
+limit_slvt_share grt
 detailed_placement
 check_placement
 global_route -end_incremental -guide_file $out/5_1_route.guide -congestion_report_file $out/5_1_congestion.rpt
