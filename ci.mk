@@ -31,11 +31,11 @@ ci-units:
 	sh tests/unit/top/run.sh sim 1
 	sh tests/unit/top/run.sh verilator 1
 
-# Lock, design and testbench of both levels
+# Lock, design, testbench and coverage of both levels
 ci-bench:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/mactx_slice.toml --only lock,design,bench --out $(CI_OUT)/slice_bench
-	signoff run signoff/mactx_top.toml --only lock,design,bench --out $(CI_OUT)/top_bench
+	signoff run signoff/mactx_slice.toml --only lock,design,bench,coverage --out $(CI_OUT)/slice_bench
+	signoff run signoff/mactx_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/top_bench
 
 # Mutants of both levels
 ci-mutants:
