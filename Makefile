@@ -174,8 +174,8 @@ $(LEVEL_DIR)/6_final.png: $(LEVEL_DIR)/6_final.odb flow/image.tcl
 
 endif
 
-# Sign-off of every level from its final database, with the project's own checks.
-# The top has no routed database yet, so its run fails on the missing files.
+# Sign-off of every level from its final database, with the project's own checks, one
+# whole run at a time
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice
@@ -184,3 +184,4 @@ signoff:
 	$(MAKE) final-top
 	signoff run signoff/mactx_top.toml --out $(BUILD)/signoff/mactx_top
 	$(MAKE) check-rules LEVEL=mactx_top
+	$(MAKE) check-flat LEVEL=mactx_top
