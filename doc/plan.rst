@@ -527,8 +527,12 @@ alternate between M4 and M6 in the same way, and its north pins use M5 and M7.
 Power grid and IR drop
 ----------------------
 
-In a slice, the M1 and M2 rails are strapped on M5 and M6, and the slice's power
-pins are its M6 straps. The top adds an M8 and M9 mesh fed from the bump array
+In a slice, the M1 and M2 rails are strapped on M5 every 2.7 um and on M6 every
+5.4 um, and the slice's power pins are its M6 straps. The rows stop one row
+further from a memory's top and bottom edges than the macro halo, so that the
+first rail beside a memory row still meets the M5 straps. With the rows right
+at the halo, that rail lay on the straps' ends, got no vias and dropped 1.5%.
+The top adds an M8 and M9 mesh fed from the bump array
 and joins it to the slices' M6 straps through M7. The M7 track rule (see
 Manufacturability rules) leaves room for minimum-width wires only, because the
 width table steps from 0.032 um straight to 0.16 um. M7 power therefore runs as

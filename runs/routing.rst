@@ -219,3 +219,49 @@ register that the constraints take as the mean arrival of each clock, which
 is picked when the constraints are read. Reading them again after extraction
 did not change the figure. Sign-off times each corner in a session of its own
 and is the judge of hold.
+
+Sign-off of the routed slice and the drop
+-----------------------------------------
+
+The full sign-off run on that layout (``signoff run signoff/mactx_slice.toml
+--record``, 7 cores, about 72 minutes) passed routing, DRC, LVS, parasitics, setup,
+electrical and clocks, which had been open. Two checks missed::
+
+    fail hold/func/FF: -0.002712 ns (at least 0), ring_rsp_in_data[4] to u_aon.u_ring.ring_rsp_out_data[4]$_DFF_P_/D; 3 of 46784 endpoints miss
+    fail drop/VDD: 1.5284 % (at most 0.4), 10.7 mV at _103367_ (262.143, 51.03)
+
+The drop map showed the cause. The worst 10 mV lay along y = 51 um, from
+x = 75 to 275 um, which is the first row above the south memory row, and
+nowhere else on ``VDD``. That row's bottom rail lay on the very ends of the M5
+straps, which stop at the memories' halo, so it got no vias and was fed along
+200 um of M1 and M2 rails from the ends of the band. Elsewhere the middle band
+dropped 2 to 3.6 mV, near the slice's share of 2.8 mV. The rows now stop one
+row further from the memories' top and bottom edges than the halo, and the M5
+straps stand 2.7 um apart instead of 5.4 um. The hold misses come from the
+flow's view of the ports, which picks each port's reference register for both
+corners at once, where sign-off picks it for each corner; the hold margin of
+the repairs went from 15 to 20 ps.
+
+A trial of the three changes together (4 threads in a separate build) gave a
+static drop of 0.31% (2.18 mV), within the 0.4% share, in sign-off's ``ir``
+check alone. The same layout then had 22.6% SLVT cells after the repairs at
+global route, and the SLVT limit of placement is now applied there too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - commit ac0a63c
+     - commit 5a84fa7
+   * - static drop, VDD
+     - 1.53% (10.7 mV)
+     - 0.31% (2.18 mV) in the trial
+   * - static drop, VSS
+     - 0.72% (5.0 mV)
+     - within the above
+   * - cell area
+     - 31,161 um2
+     - 31,784 um2
+   * - SLVT share after the final stage
+     - 18.5%
+     - 22.0%

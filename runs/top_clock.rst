@@ -61,3 +61,68 @@ decision.
 
 Placement on the routed slice's views (this series' last run): WNS -3.0 ps,
 hold +25.2 ps, target -37 ps met.
+
+Routed top
+----------
+
+The slice's route closed at 50% utilization, and the top went on from its
+views through clock tree, routing and the final stage. The first attempt
+stopped in global routing::
+
+    [WARNING GRT-9012] 19% of the die asks for more than detailed routing can fill, up to 1477% near (5.7, 174.4) um.
+    [WARNING GRT-1285] 1458 nets must cross the edge of the area from (0.0, 369.9) to (5.1, 541.5) um, but at these settings the router counts 532 tracks across it ...
+
+Hold repair had again put buffers on the nets that run straight from the
+egress ports to the slices' pins, and with no rows beside the slices those
+buffers stood in the channels and drew the nets along the 5 um margins. One
+such buffer, driven from the port, also cost 121 ps of setup. The slices now
+keep 20 ps of hold in hand at every pin (see the plan's port budgets), and the
+top leaves its 18,392 straight port nets untouched.
+
+The tree reached the far slices' gated registers 95 ps over the insertion
+budget. The root gate, the kit's smallest ICG in RVT, took 84 ps to drive a
+slice's ``clk_gated`` pin, and a buffer after it 20 ps more. The root gates
+are now the kit's ``ICGx5`` in SLVT, swapped in before the tree is built; the
+equivalence check proves the top's final netlist with them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - first route (flow a84c16c, slice ac0a63c)
+     - second route (commit 5a84fa7)
+   * - tree latency of ``clk`` at SS, the tree builder's figure
+     - 321 to 653 ps
+     - 312 to 648 ps
+   * - global route (flow's view)
+     - no overflow; WNS -71.9 ps, hold -51.7 ps
+     - no overflow; WNS -114.3 ps, hold -36.1 ps
+   * - detailed route
+     - 0 violations, 0 wiring faults
+     - 0 violations, 0 wiring faults
+   * - final stage, flow's extracted report
+     - setup +22.7 ps, hold -28.2 ps
+     - setup -15.1 ps, hold -59.9 ps
+   * - SLVT share
+     - 25.4% (over 25%)
+     - 22.0%
+   * - rules check
+     - 12 short M5 pieces on trunk nets next to pins
+     - clean: trunks, padding, one M7 track in four
+   * - flat timing: insertion, skew at SS
+     - 621.8 ps, 130.1 ps
+     - 670.2 ps, 179.8 ps
+   * - flat timing: setup at SS, hold at FF
+     - -33.7 ps, -17.2 ps
+     - -62.4 ps, -34.5 ps
+
+Between the two routes the SLVT limit of placement was applied after global
+routing as well, and the slice was rebuilt with its new power grid and a hold
+margin of 20 ps. The flat timing of the second route misses every clock and
+slack target. Its earliest sink is a slice's context memory (490 ps), which
+now hangs on its own buffer two levels above the leaves, and its latest a
+read pipeline register at 670 ps. The worst setup and hold paths both run
+from the egress ports into the slices' write buffers, where the top's port
+budget counts from a mean that now includes every slice register. These are
+the next work, with the flow's own reports, which disagree with flat timing
+by up to 50 ps on the same layout.
