@@ -5,7 +5,7 @@
 # The tree builder balances the memories as sinks of their own, and at the fast
 # corner it clocked them about 60 ps after the write buffer registers that drive
 # their inputs, which asked for some 2,000 hold buffers in front of their 50 ps
-# hold time. On a leaf net they are clocked with the registers beside them.
+# hold time.
 
 proc detach_macro_clocks {} {
     set detached {}
