@@ -237,10 +237,11 @@ straps, which stop at the memories' halo, so it got no vias and was fed along
 200 um of M1 and M2 rails from the ends of the band. Elsewhere the middle band
 dropped 2 to 3.6 mV, near the slice's share of 2.8 mV. The rows now stop one
 row further from the memories' top and bottom edges than the halo, and the M5
-straps stand 2.7 um apart instead of 5.4 um. The hold misses come from the
-flow's view of the ports, which picks each port's reference register for both
-corners at once, where sign-off picks it for each corner; the hold margin of
-the repairs went from 15 to 20 ps.
+straps stand 2.7 um apart instead of 5.4 um. The hold misses lie on input ports that
+the flow's repairs, which see both corners in one session, had taken to 15 ps
+of margin; a likely cause is that the flow picks each port's reference
+register for both corners at once, where sign-off picks it for each corner
+(not confirmed). The hold margin of the repairs went from 15 to 20 ps.
 
 A trial of the three changes together (4 threads in a separate build) gave a
 static drop of 0.31% (2.18 mV), within the 0.4% share, in sign-off's ``ir``

@@ -61,9 +61,9 @@ export CTS_CLUSTER_DIAMETER = 25
 # Repairs after the tree see both corners, in the flow's mode with scan_en free
 ROUTE_CORNERS = SS FF
 ROUTE_MODE = flow
-# The flow times both corners in one session and picks each port's reference register
-# for both at once, where sign-off picks it for each corner; at a hold margin of 15 ps,
-# three ring ports of the slice still missed hold by up to 2.7 ps at FF in sign-off.
+# The flow times both corners in one session and sign-off one corner a session, and at a
+# hold margin of 15 ps three ring ports of the slice still missed hold by up to 2.7 ps at
+# FF in sign-off.
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 20
 
