@@ -109,3 +109,43 @@ the 1.4 late derate and are estimates.
      - not routed
      - 430,474 with the slice macros
      - top_clock.rst
+   * - 50% utilization, clock and trunk changes (commit ac0a63c)
+     - mactx_slice
+     - final database, routed
+     - +19.9 (sign-off)
+     - 0 (sign-off)
+     - -2.7 at 3 endpoints at FF (sign-off); -74.2 in the flow's own report
+     - none
+     - 0 (router and sign-off)
+     - 31,161
+     - routing.rst
+   * - power grid, rows beside the memories, hold margin 20 ps (commit 5a84fa7)
+     - mactx_slice
+     - final database, routed
+     - +9.0 (sign-off); +86.6 in the flow's own report
+     - 0 (sign-off)
+     - -2.1 at 1 endpoint at FF (sign-off); -66.0 in the flow's own report
+     - none
+     - 0 (router and sign-off)
+     - 31,784
+     - routing.rst
+   * - first route of the top (flow of commit a84c16c, slice of ac0a63c)
+     - mactx_top
+     - final database, routed
+     - -33.7 (flat timing); +22.7 in the flow's own report
+     - -0.18 (flat timing)
+     - -17.2 at FF (flat timing); -28.2 in the flow's own report
+     - none
+     - 0 (router)
+     - 489,169 with the slice macros
+     - top_clock.rst
+   * - second route of the top (commit 5a84fa7)
+     - mactx_top
+     - final database, routed
+     - -76.8 at 98 endpoints (sign-off); -62.4 (flat timing)
+     - -0.90 (sign-off)
+     - -26.6 at 1,220 endpoints at FF (sign-off); -34.5 (flat timing)
+     - none
+     - 0 (router)
+     - 489,361 with the slice macros
+     - top_clock.rst

@@ -1,0 +1,84 @@
+Sign-off runs
+=============
+
+Full sign-off runs of both levels, made with ``--record`` so that
+``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
+on their typical-only views and are estimates.
+
+Slice, commit 5a84fa7
+---------------------
+
+``signoff run signoff/mactx_slice.toml -j 7 --record`` on CPUs 0 to 6, about
+60 minutes. The run was made with the pending list of the previous layout, so
+the rows of checks that now pass (routing, DRC, LVS, parasitics, setup, the
+drop and the record) were reported as stale; the pending list was brought to
+this run's misses afterwards. With it, the run's misses are these, all listed::
+
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk_gated: 0.043742 ns (at most 0.037035), u_read.s10_stamp_valid[1]$_DFF_P_/CLK at 0.3241, mean 0.2803; 1 of 5401 port registers over
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: ctl_valid
+    FAIL  slack        34 of 37 items passed
+            fail hold/func/FF: -0.002105 ns (at least 0), ctl_data[14] to u_ctl_store.g_beat[2].beat_data[14]$_DFF_P_/D; 1 of 46784 endpoints miss, by 0.002105 ns in all
+            fail hold/shift/FF: -0.002105 ns (at least 0), ctl_data[14] to u_ctl_store.g_beat[2].beat_data[14]$_DFF_P_/D; 1 of 46784 endpoints miss, by 0.002105 ns in all
+
+Every other check passed: lock, size, design, structure, bench, coverage,
+crossings, grid, equiv, placement, LVS, gatesim, rtl, parasitics, corners,
+macros, power, the drop, DRC, mutants, exceptions, constrained, sdc, routing
+and goals. DRC ran on 126 of the die's 630 windows, as the command draws them,
+and LVS traced the GDS's metal to the cells' pins, since the kit has no LVS
+deck. The figures::
+
+    setup_slack_ns=0.008991 hold_slack_ns=-0.002105 power_mw=143.78 die_area_um2=60168
+    cell_area_um2=18895 wire_length_um=1.586e+06 synth_cells=93449 timed_endpoints=96156
+
+The static drop came to 0.31% on ``VDD`` (2.19 mV) and 0.29% on ``VSS``, both
+at the clock buffers near (176, 124) um, within the slice's 0.4% share. The
+previous layout (commit ac0a63c) had failed that check at 1.53%; see the
+routing record.
+
+The one hold miss and the missing port buffer are small, and an ECO stage on
+the routed database is the intended fix; it was not written in this series.
+
+Top, commit 5a84fa7
+-------------------
+
+Two runs were made on the routed top. The first left out the function checks
+and DRC (``--only`` placement, macros, grid, routing, LVS, parasitics,
+corners, slack, clocks, electrical, sdc, constrained, exceptions, power and
+the drop; CPUs 7 to 14, 77 minutes). The second is the whole run, started
+beside it on CPUs 0 to 6 (see below for how far it got). The first gave::
+
+    PASS  placement, grid, macros, parasitics, corners, lvs, routing
+    ERROR power        error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+    ERROR ir           (the same)
+    FAIL  slack        29 of 36 items passed
+            fail setup/func/SS: -0.076777 ns (at least 0), egr_data[7787] to u_slice7/egr_data[619]; 98 of 28312 endpoints miss, by 0.8994 ns in all
+            fail hold/func/FF: -0.026648 ns (at least 0), egr_data[4145] to u_slice4/egr_data[49]; 1220 of 28307 endpoints miss, by 7.601 ns in all
+            (hold also misses at SS by 11.9 ps and at TT by 14.7 ps, in both modes)
+    FAIL  electrical   6 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst g_link[4].g_stage[1].u_stage.down_data_out[34]$_DFF_P_/D 0.3686 ns (at most 0.32)
+            fail port_buffers: 18376 ports meet logic with no buffer or pad between: egr_bytes[0], ...
+    ERROR sdc, exceptions, clocks, constrained
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+
+The setup and hold misses lie on the same egress ports into the slices. The
+top's tree brings the slices' registers in up to 180 ps apart (flat timing),
+and the port budgets count from their mean, so the far slices lose setup and
+the near ones hold, and the straight port nets carry no hold buffer at the top.
+The missing port buffers are the flow's own choice: placement takes the top's
+port buffer out where a port runs straight to a slice pin that has its own,
+and sign-off asks for one at every port.
+
+The power and drop checks stop on the locked limits, which give
+``macro_mw`` for the two memories at the top, although every memory stands
+inside a slice. The audit of ``func`` at SS ran past its time-out on the
+routed top, where the same audit on the placed top finished within the early
+run's seven minutes; its log was still printing that ``clk`` and ``tod_clk``
+have no common period when it was stopped. The cause is not found. All of
+these are open and listed with their figures.
+
+The whole run reported crossings as failed: 128 scan inputs into the slices
+had no entry. They are unread in the functional mode, and the sign-off
+configuration now lists them as static; that entry came after the run began
+and has not been through a run yet. By the time of this record the whole run had passed lock, size, structure, design, equiv, placement and grid, and was still running.
