@@ -81,4 +81,4 @@ these are open and listed with their figures.
 The whole run reported crossings as failed: 128 scan inputs into the slices
 had no entry. They are unread in the functional mode, and the sign-off
 configuration now lists them as static; that entry came after the run began
-and has not been through a run yet. By the time of this record the whole run had passed lock, size, structure, design, equiv, placement and grid, and was still running.
+and has not been through a run yet. The whole run passed lock, size, structure, design, equiv, placement and grid in its first nine minutes, and then ended without a verdict about 70 minutes in, when the session's background jobs stopped; it was not run again, so the top has no whole run and no row in ``runs/signoff.csv`` yet.
