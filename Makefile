@@ -60,6 +60,7 @@ check-floorplan-selftest:
 ifdef LEVEL
 include flow/config/common.mk
 include flow/config/$(LEVEL).mk
+include flow/config/eco.mk
 
 export LEVEL_DIR = $(BUILD)/$(LEVEL)
 export SYNTH_DIR = $(LEVEL_DIR)
@@ -151,7 +152,18 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
         flow/detail_route.tcl $(ROUTE_TOOLS))
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
-$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+# ECO rounds on the routed database, each at the corner that judges its edits, alone
+ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS)
+
+$(LEVEL_DIR)/5_3_eco_clock.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(ECO_TOOLS))
+	ECO_ROUND=clock SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_2_route.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \
+	    $(PIN) $(PNR) flow/eco.tcl 2>&1 | tee $(LEVEL_DIR)/5_3_eco_clock.log
+
+$(LEVEL_DIR)/5_4_eco_hold.odb: $(call stamps,$(LEVEL_DIR)/5_3_eco_clock.odb $(ECO_TOOLS))
+	ECO_ROUND=hold SIGNOFF_CORNER=FF ECO_IN=$(LEVEL_DIR)/5_3_eco_clock.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \
+	    $(PIN) $(PNR) flow/eco.tcl 2>&1 | tee $(LEVEL_DIR)/5_4_eco_hold.log
+
+$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_4_eco_hold.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
         flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 

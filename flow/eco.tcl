@@ -1,0 +1,280 @@
+# ECO rounds on the routed database, one corner a session
+#
+# Each round reads the routed database, extracts its wires, makes a few edits, places
+# only the new cells and routes only the nets that the edits touched. The corner of a
+# round is the one that judges its edits, loaded alone: with both corners loaded, the
+# flow's port budgets read differently from sign-off's (see the routing record).
+#
+#   ECO_ROUND=clock, at SS: a buffer after each data input port that lacks one, and port
+#     registers whose clock comes in far from the mean arrival moved to a leaf net of the
+#     same branch that comes in nearer it.
+#   ECO_ROUND=hold, at FF: a delay buffer before each endpoint whose hold slack is under
+#     ECO_HOLD_MARGIN, where its setup slack leaves room for it.
+#
+# Every edit is written to LEVEL_DIR/5_eco_ROUND.txt.
+
+source flow/load.tcl
+set out $::env(LEVEL_DIR)
+set round $::env(ECO_ROUND)
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source flow/settings.tcl
+source flow/padding.tcl
+source $::env(PLACE_SETTINGS)
+source $::env(ROUTE_SETTINGS)
+source $::env(EXTRACT_SETTINGS)
+
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options -for_timing
+# The port budgets are read again on the extracted wires, as in the final stage
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set log [open $out/5_eco_$round.txt w]
+puts $log "$::env(DESIGN): ECO round $round at $corner on [file tail $::env(ECO_IN)]"
+set touched {}
+set new_insts {}
+
+proc eco_note {text} {
+    puts $::log $text
+    puts "eco: $text"
+}
+
+proc eco_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# A name as a pattern that matches only itself
+proc eco_escape {name} {
+    string map {[ \\[ ] \\] * \\* ? \\?} $name
+}
+
+# The database instance of what the buffer command returns
+proc eco_inst {inst} {
+    if {![catch {$inst getName} name]} { return $inst }
+    return [$::block findInst [get_full_name $inst]]
+}
+
+# The cell that a clock net comes from through buffers, with the number of inverters on
+# the way: a register may move only to a leaf net with the same source and parity, so
+# that it keeps its clock gate and its edge
+proc eco_clock_source {net} {
+    set parity 0
+    for {set hops 0} {$hops < 64} {incr hops} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+            foreach bterm [$net getBTerms] { return [list port [$bterm getName] $parity] }
+            return [list none [$net getName] $parity]
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} { incr parity } elseif {![string match BUF* $master]} {
+            return [list cell [$inst getName] $parity]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [list none [$inst getName] $parity] }
+        set net [$input getNet]
+    }
+    return [list none [$net getName] $parity]
+}
+
+# A cell with one input and one output, such as a buffer, an inverter or a delay cell
+proc eco_two_pin {inst} {
+    set pins 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+    }
+    expr {$pins == 2}
+}
+
+# A leaf net that feeds registers alone, and no macro
+proc eco_register_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} { return 0 }
+    }
+    return 1
+}
+
+# The new buffer's nets: both get routed anew
+proc eco_buffer_nets {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} { lappend ::touched [$net getName] }
+    }
+    lappend ::new_insts [$inst getName]
+}
+
+global_route -start_incremental
+
+if {$round eq "clock"} {
+    # Data input ports without a port buffer: the repairs at global route can take one out
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set added 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        if {[$bterm getName] in $clock_ports} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set loads [$net getITerms]
+        if {[llength $loads] == 1 && [eco_two_pin [[lindex $loads 0] getInst]]} continue
+        if {![llength $loads]} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend touched [$net getName]
+        set inst [eco_inst [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [eco_escape [$net getName]]] \
+            -location [list $x $y] -buffer_name eco_port -net_name eco_port]]
+        eco_buffer_nets $inst
+        eco_note "port buffer [$inst getName] after [$bterm getName] for [llength $loads] loads"
+        incr added
+    }
+    eco_note "port buffers added: $added"
+
+    # Port registers: those that a data input reaches through logic alone, and those that
+    # start the paths to the outputs
+    set port_regs {}
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] in $clock_ports} continue
+        lappend inputs $port
+    }
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        # Data and scan data: a chain's first register counts, as its scan input is a port
+        if {[catch {get_property $pin lib_pin_name} lib_pin] || $lib_pin ni {D SI}} continue
+        dict set port_regs [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {[catch {get_property $pin lib_pin_name} lib_pin] || $lib_pin ne "CLK"} continue
+        dict set port_regs [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    eco_note "port registers: [dict size $port_regs]"
+
+    # Each register's clock arrival at this corner, and each leaf net's mean arrival, by
+    # the same measure as the port budgets of the constraints
+    set limit $::env(ECO_PORT_SKEW_PS)
+    set moves 0
+    foreach clock [lmap c [all_clocks] { get_name $c }] {
+        set found [::clock_arrival::sinks $clock]
+        if {![dict size $found]} continue
+        set pins [lindex [dict values $found] 0]
+        set times [dict values $pins]
+        set leaf {}
+        dict for {pin t} $pins {
+            set iterm [$block findITerm [get_full_name $pin]]
+            if {$iterm eq "NULL"} continue
+            dict lappend leaf [[$iterm getNet] getName] $t
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        eco_note [format "%s: %d registers, mean arrival %.1f ps" $clock [llength $times] $mean]
+        dict for {pin t} $pins {
+            set reg [get_full_name [$pin instance]]
+            if {![dict exists $port_regs $reg]} continue
+            if {abs($t - $mean) <= $limit} continue
+            set iterm [$block findITerm [get_full_name $pin]]
+            set net [$iterm getNet]
+            set branch [eco_clock_source $net]
+            lassign [eco_xy $iterm] x y
+            set best {}
+            dict for {name arrivals} $leaf {
+                if {$name eq [$net getName]} continue
+                set a [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+                if {abs($a - $mean) > $limit} continue
+                set other [$block findNet $name]
+                if {[llength [$other getITerms]] > $::env(ECO_LEAF_FANOUT)} continue
+                if {[eco_clock_source $other] ne $branch || ![eco_register_leaf $other]} continue
+                set driver [$other getFirstOutput]
+                if {$driver eq "NULL"} continue
+                lassign [eco_xy $driver] dx dy
+                set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+                if {$distance > $::env(ECO_LEAF_DISTANCE)} continue
+                # The smallest move in arrival, then the nearest driver
+                set cost [expr {abs($a - $t) + $distance}]
+                if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $other $a $distance] }
+            }
+            if {![llength $best]} {
+                eco_note [format "no leaf net for %s (%.1f ps against %.1f ps)" $reg $t $mean]
+                continue
+            }
+            lassign $best cost other a distance
+            lappend touched [$net getName] [$other getName]
+            $iterm disconnect
+            $iterm connect $other
+            eco_note [format "clock of %s moved from %s (%.1f ps) to %s (%.1f ps, driver %.1f um away); mean %.1f ps" \
+                $reg [$net getName] $t [$other getName] $a $distance $mean]
+            incr moves
+        }
+    }
+    eco_note "port registers moved: $moves"
+} elseif {$round eq "hold"} {
+    set margin $::env(ECO_HOLD_MARGIN)
+    set added 0
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+        if {![llength $ends]} break
+        foreach path $ends {
+            set pin [get_property $path endpoint]
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {[catch {get_property $pin lib_pin_name}]} {
+                eco_note [format "pass %d: %s hold %.2f ps at an output port, left" $pass $name $slack]
+                continue
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+                eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps here: no room, left" $pass $name $slack $setup]
+                continue
+            }
+            set iterm [$block findITerm $name]
+            lappend touched [[$iterm getNet] getName]
+            set inst [eco_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+                -location [eco_xy $iterm] -buffer_name eco_hold -net_name eco_hold]]
+            eco_buffer_nets $inst
+            eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps: %s added" $pass $name $slack $setup [$inst getName]]
+            incr added
+        }
+    }
+    eco_note "hold buffers added: $added"
+} else {
+    error "ECO_ROUND must be clock or hold, not $round"
+}
+
+# The edits' cells are placed; every other cell stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getName] in $new_insts} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# The touched nets are routed anew
+set touched [lsort -unique $touched]
+foreach name $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+eco_note "nets routed anew: [llength $touched]"
+global_route -end_incremental
+detailed_route -output_drc $out/5_eco_${round}_drc.rpt {*}$detailed_route_options
+
+# The round's result at its corner, on the new wires
+extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options -for_timing
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+close $log
+tee -file $out/5_eco_$round.txt -append {report_worst_slack -max}
+tee -file $out/5_eco_$round.txt -append {report_worst_slack -min}
+write_db $::env(ECO_OUT)
