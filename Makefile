@@ -101,7 +101,7 @@ endif
 export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
-TOP_CLOCK = $(if $(filter mactx_top,$(LEVEL)),flow/top_clock.tcl)
+TOP_CLOCK = $(if $(filter mactx_top,$(LEVEL)),flow/top_clock.tcl flow/spine.tcl)
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: synth floorplan place report cts grt route final views image image-routed run
@@ -153,7 +153,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
 # ECO rounds on the routed database, each at the corner that judges its edits, alone
-ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS)
+ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS) $(TOP_CLOCK)
 
 $(LEVEL_DIR)/5_3_eco_clock.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(ECO_TOOLS))
 	ECO_ROUND=clock SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_2_route.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \

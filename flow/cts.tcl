@@ -134,6 +134,13 @@ if {$::env(DESIGN) eq "mactx_slice"} {
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
 }
+if {$::env(DESIGN) eq "mactx_top"} {
+    source flow/spine.tcl
+    balance_slice_clocks
+    read_sdc $::env(SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 report_clock_skew > $out/4_cts_skew.txt
 report_clock_latency > $out/4_cts_latency.txt
 

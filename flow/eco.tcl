@@ -117,7 +117,7 @@ if {$round eq "clock"} {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
     set added 0
-    foreach bterm [$block getBTerms] {
+    foreach bterm [expr {$::env(ECO_PORT_BUFFERS) ? [$block getBTerms] : {}}] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
         if {[$bterm getName] in $clock_ports} continue
         set net [$bterm getNet]
@@ -212,6 +212,15 @@ if {$round eq "clock"} {
         }
     }
     eco_note "port registers moved: $moves"
+
+    # The top's slice clock taps, balanced again on the extracted wires
+    if {$::env(DESIGN) eq "mactx_top"} {
+        source flow/spine.tcl
+        set delays [spine_balance [expr {$::env(SPINE_STEP_PS) / 2.0}] {}]
+        foreach inst $delays { eco_buffer_nets [eco_inst $inst] }
+        eco_note "spine delays added: [llength $delays]"
+        foreach tap [spine_taps] { eco_note [format "spine tap %s at %.1f ps" [lindex $tap 1] [spine_arrival [lindex $tap 1]]] }
+    }
 } elseif {$round eq "hold"} {
     set margin $::env(ECO_HOLD_MARGIN)
     set added 0
@@ -231,7 +240,16 @@ if {$round eq "clock"} {
                 eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps here: no room, left" $pass $name $slack $setup]
                 continue
             }
-            set iterm [$block findITerm $name]
+            set iterm [$block findITerm [string map {\\ {}} $name]]
+            if {$iterm eq "NULL" && [$block findBTerm [string map {\\ {}} $name]] ne "NULL"} {
+                eco_note [format "pass %d: %s hold %.2f ps at an output port, left" $pass $name $slack]
+                continue
+            }
+            if {$iterm eq "NULL"} { error "eco: no pin $name in the database" }
+            if {[[[$iterm getInst] getMaster] isBlock] && !$::env(ECO_HOLD_BLOCK_PINS)} {
+                eco_note [format "pass %d: %s hold %.2f ps at a block pin, left" $pass $name $slack]
+                continue
+            }
             lappend touched [[$iterm getNet] getName]
             set inst [eco_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
                 -location [eco_xy $iterm] -buffer_name eco_hold -net_name eco_hold]]

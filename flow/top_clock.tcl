@@ -41,3 +41,20 @@ foreach net [[ord::get_db_block] getNets] {
 }
 set_dont_touch [get_nets $straight_nets]
 puts "top clock: [llength $straight_nets] straight port nets left as they are"
+
+
+# Slice clock taps
+# Each slice's clk pin and its root gate's clock pin are the taps into the slice. Left on
+# the register tree, they came in from 290 to 373 ps at SS and flat timing read 180 ps of
+# skew. They are taken off the clock here and get a tree of their own after the register
+# tree is built (flow/spine.tcl).
+set slice_taps {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [[[[$inst findITerm clk_gated] getNet] getFirstOutput] getInst]
+    foreach iterm [list [$inst findITerm clk] [$gate findITerm CLK]] {
+        lappend slice_taps $iterm
+        $iterm disconnect
+    }
+}
+puts "top clock: [llength $slice_taps] slice clock taps taken off the clock"

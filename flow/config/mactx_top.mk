@@ -33,3 +33,23 @@ export SCAN_FIRST_BIT = 128
 # Placement
 export PLACE_DENSITY = 0.60
 export PLACE_OPTIONS =
+
+# Clock: a slice's mean clock arrival at its registers after its clk_gated pin at SS (the
+# slice's ECO round reads 279.2 ps), and the cell and its delay at SS that balance the
+# slices' clock taps
+export SLICE_CLOCK_MEAN_PS = 280
+export SPINE_DELAY_CELL = BUFx2_ASAP7_75t_SL
+export SPINE_STEP_PS = 14
+# The top's registers' tree, with its long wires, is relatively slower at FF than the
+# slices' trees: aligned at SS, the top's registers came 79 ps after the slices' at FF,
+# and the outputs from the slices missed hold by 41 ps there. At 50 ps ahead at SS, the
+# slices' inputs missed hold by up to 18 ps at FF instead. The registers' mean is set
+# 40 ps ahead of the slices' at SS.
+export TOP_CLOCK_LEAD_PS = 40
+
+# ECO rounds
+# The top's ports run straight to the slices' pins and get no port buffer yet, and no hold
+# buffer can stand beside those pins, where there are no rows.
+export ECO_PORT_BUFFERS = 0
+export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_BLOCK_PINS = 0

@@ -1,0 +1,119 @@
+# Slice clock taps
+# Each slice's clk pin and its root gate's clock pin are the top tree's taps into the
+# slice. Delay buffers in front of the taps that come in early bring every slice's clk
+# and clk_gated pins in with the latest one, after the tree at the estimates of
+# placement, and again in the ECO round at SS on the extracted wires.
+
+proc spine_arrival {pin} {
+    set scene {}
+    if {[llength [sta::scenes]] > 1} { set scene {-scene SS} }
+    with_output_to_variable text [list report_arrival {*}$scene -digits 3 [get_pins $pin]]
+    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} { error "spine: no arrival at $pin" }
+    return $late
+}
+
+# Each tap: the pin that a delay goes in front of, the pin whose arrival counts, and the
+# root gate's place in the channel beside both
+proc spine_taps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set slice [$inst getName]
+        set gate [[[[$inst findITerm clk_gated] getNet] getFirstOutput] getInst]
+        set box [$gate getBBox]
+        set x [expr {[$box xMin] / double($dbu)}]
+        set y [expr {[$box yMin] / double($dbu)}]
+        lappend taps [list $slice/clk $slice/clk [expr {$x - 4.0}] $y] \
+            [list [$gate getName]/CLK $slice/clk_gated [expr {$x + 4.0}] $y]
+    }
+    return $taps
+}
+
+# Delay buffers in front of each tap that comes in over half a step before the latest
+# one, in up to three passes. The latest is taken once: chasing each pass's latest let
+# the taps creep later. Returns the buffers added.
+proc spine_balance {half refresh} {
+    set taps [spine_taps]
+    set latest [tcl::mathfunc::max {*}[lmap tap $taps { spine_arrival [lindex $tap 1] }]]
+    set added {}
+    for {set pass 0} {$pass < 3} {incr pass} {
+        foreach tap $taps {
+            lassign $tap pin measure x y
+            for {set count 0} {[spine_arrival $measure] < $latest - $half && $count < 24} {incr count} {
+                lappend added [insert_buffer -buffer_cell $::env(SPINE_DELAY_CELL) -load_pins [get_pins $pin] \
+                    -location [list $x $y] -buffer_name spine_delay -net_name spine_delay]
+                uplevel #0 $refresh
+            }
+        }
+    }
+    return $added
+}
+
+proc spine_report {} {
+    set report [lmap tap [spine_taps] { format "%s %.1f" [lindex $tap 1] [spine_arrival [lindex $tap 1]] }]
+    puts "slice clocks: arrivals at SS [join $report {, }]"
+}
+
+# The taps' own tree, from a root buffer beside the clock port, then the mean arrival of
+# the top's registers brought TOP_CLOCK_LEAD_PS ahead of the slices' registers at SS. A
+# slice clocks its registers SLICE_CLOCK_MEAN_PS after its clk_gated pin on average.
+proc build_slice_clocks {taps} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set port [$block findBTerm clk]
+    set box [$port getBBox]
+    set x [expr {[$box xMax] / double($dbu) + 12.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set tree_root [lmap iterm [[$port getNet] getITerms] { $iterm getName }]
+    if {[llength $tree_root] != 1} { error "slice clocks: the clock port drives [llength $tree_root] tree roots" }
+
+    set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] slice_clock_root]
+    $root setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $root setPlacementStatus PLACED
+    [$root findITerm A] connect [$port getNet]
+    set net [odb::dbNet_create $block slice_clock]
+    $net setSigType CLOCK
+    [$root findITerm Y] connect $net
+    foreach iterm $taps { $iterm connect $net }
+    global_connect
+    clock_tree_synthesis -clk_nets slice_clock -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+        -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+        {*}$::cts_options
+    global_connect
+    estimate_parasitics -placement
+    spine_report
+    set half [expr {$::env(SPINE_STEP_PS) / 2.0}]
+    set balance [llength [spine_balance $half {estimate_parasitics -placement}]]
+    puts "slice clocks: $balance delays in front of the taps"
+    spine_report
+
+    # Registers of both trees to one mean arrival
+    set gated [lmap tap [spine_taps] { if {![string match */clk_gated [lindex $tap 1]]} continue; spine_arrival [lindex $tap 1] }]
+    set slices [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] + $::env(SLICE_CLOCK_MEAN_PS)}]
+    set location [list [expr {$x - 6.0}] $y]
+    set delays 0
+    set lead $::env(TOP_CLOCK_LEAD_PS)
+    while {[mean_clock_arrival clk SS] < $slices - $lead - $half && $delays < 24} {
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins [lindex $tree_root 0]] \
+            -location $location -buffer_name clock_delay -net_name clock_delay
+        estimate_parasitics -placement
+        incr delays
+    }
+    set tap_delays 0
+    while {[mean_clock_arrival clk SS] > $slices - $lead + $half && $tap_delays < 24} {
+        insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -load_pins [get_pins slice_clock_root/A] \
+            -location $location -buffer_name clock_delay -net_name clock_delay
+        estimate_parasitics -placement
+        set gated [lmap tap [spine_taps] { if {![string match */clk_gated [lindex $tap 1]]} continue; spine_arrival [lindex $tap 1] }]
+        set slices [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] + $::env(SLICE_CLOCK_MEAN_PS)}]
+        incr tap_delays
+    }
+    puts [format "slice clocks: registers' mean %.1f ps, slices' %.1f ps; %d delays on the register tree, %d on the taps' tree" \
+        [mean_clock_arrival clk SS] $slices $delays $tap_delays]
+}
+
+proc balance_slice_clocks {} {
+    build_slice_clocks $::slice_taps
+}
