@@ -5,6 +5,28 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Slice, commit e9d5ea7
+---------------------
+
+``signoff run signoff/mactx_slice.toml -j 7 --record`` on CPUs 0 to 6, 70
+minutes, on the layout with the ECO rounds (see the ECO record)::
+
+    PASS  slack        36 of 36 items passed, 1433 s
+    PASS  electrical   13 of 13 items passed, 1427 s
+    PASS  clocks, sdc, constrained, exceptions (the timing audit took 31 minutes)
+    PASS  drc          3 of 3 items passed, 1888 s
+    PASS  mutants      2 of 2 items passed, 1979 s
+    SIGNOFF PASS mactx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The figures::
+
+    setup_slack_ns=0.008991 hold_slack_ns=0.005284 port_skew_ns=0.029623 clock_skew_ns=0.0516
+    clock_latency_ns=0.2868 power_mw=143.78 ir_drop_pct=0.3126 cell_area_um2=18896 placed_cells=121768
+
+DRC ran on 126 of the die's 630 windows, as the command draws them, and LVS
+traced the GDS's metal to the cells' pins, since the kit has no LVS deck. The
+memories' power rests on their typical-only views and is an estimate.
+
 Slice, commit 5a84fa7
 ---------------------
 

@@ -126,3 +126,62 @@ from the egress ports into the slices' write buffers, where the top's port
 budget counts from a mean that now includes every slice register. These are
 the next work, with the flow's own reports, which disagree with flat timing
 by up to 50 ps on the same layout.
+
+Slice clock taps
+----------------
+
+Each slice's ``clk`` pin and its root gate's clock pin are the top tree's taps
+into the slice. On the routed top of commit 5a84fa7 the tree builder brought
+them in from 290 to 373 ps at SS, as it balanced them by the slices' timing
+models and its own reserve, and flat timing read 180 ps of skew. The tree
+builder gave the same tree with and without ``-latency_for_inputs``.
+
+A chain of buffers, one in the channel at each slice and the near slices
+delayed to match the far ones, balanced the taps to 20 ps but put them at 456
+to 475 ps once extracted: the estimates of placement priced the new nets on the
+thin layers, and the chain had one stage more than the tree builder's path to
+the far slices. It was dropped.
+
+The taps now come off the clock before the tree is built, so that the tree
+builder makes the registers' tree alone, and then get a tree of their own from
+a root buffer beside the clock port (``clock_tree_synthesis -clk_nets``). Delay
+buffers in front of the early taps bring each within half a step of the latest
+one, at the estimates of placement after the tree and again in the ECO round
+at SS on the extracted wires. The taps' target is fixed once: chasing each
+pass's latest let the taps creep 25 ps later.
+
+The top's registers must come in with the slices' registers, since the ports
+count from the top's registers' mean and run straight to slice pins. Their
+tree runs 553 ps at SS through long wires, and at FF it is relatively slower
+than the slices' trees. Aligned at SS, the top's registers came 79 ps after the
+slices' at FF, and the slices' outputs missed hold by 41 ps at the top's ports
+while the slices' inputs kept 47 ps. With the registers 49 ps ahead at SS, the
+outputs passed and about 300 egress pins missed hold by up to 18 ps at FF. The
+two sides leave no common window, since the top's port nets carry neither a
+buffer nor a hold buffer; the registers now run 40 ps ahead at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - commit 5a84fa7
+     - taps' own tree, commit 971493a
+   * - taps at SS, extracted (derated)
+     - 290 to 373 ps
+     - 353 to 367 ps
+   * - flat timing: insertion, skew at SS, skew at FF
+     - 670.2 ps, 179.8 ps, 120.1 ps
+     - 654.6 ps, 104.7 ps, 75.8 ps
+   * - flat timing: setup at SS, hold at FF
+     - -62.4 ps, -34.5 ps
+     - -39.6 ps, -13.0 ps
+   * - setup at SS, FF alone (flow's extraction)
+     - -76.8 ps (sign-off)
+     - -9.7 ps
+   * - hold at FF, FF alone (flow's extraction)
+     - -26.6 ps (sign-off)
+     - -13.3 ps
+
+The rules check then found 94 pieces of M5 on the root gates' nets and the
+taps' tree, which had been held to the trunk layers before they were built;
+they are now held after the taps' tree and after each round of delays.
