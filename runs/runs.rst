@@ -149,3 +149,23 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,361 with the slice macros
      - top_clock.rst
+   * - ECO rounds on the routed slice (commit e9d5ea7)
+     - mactx_slice
+     - final database, routed, SIGNOFF PASS
+     - +9.0 (sign-off); +86.6 in the flow's own report
+     - 0 (sign-off)
+     - +5.3 at FF (sign-off); -66.0 in the flow's own report
+     - none
+     - 0 (router and sign-off)
+     - 31,784
+     - eco.rst, signoff.rst
+   * - the slices' clock taps on a tree of their own (commit 960a70b)
+     - mactx_top
+     - final database, routed
+     - -6.3 (SS alone, flow's extraction); -35.5 (flat timing); -61.8 in the flow's own report
+     - -0.006 (SS alone)
+     - -17.7 at 490 egress pins at FF (FF alone); -12.8 (flat timing); -95.3 in the flow's own report
+     - none
+     - 0 (router)
+     - 489,241 with the slice macros
+     - top_clock.rst
