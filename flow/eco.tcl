@@ -216,8 +216,14 @@ if {$round eq "clock"} {
     # The top's slice clock taps, balanced again on the extracted wires
     if {$::env(DESIGN) eq "mactx_top"} {
         source flow/spine.tcl
+        source $::env(CLOCK_SETTINGS)
         set delays [spine_balance [expr {$::env(SPINE_STEP_PS) / 2.0}] {}]
-        foreach inst $delays { eco_buffer_nets [eco_inst $inst] }
+        foreach inst $delays {
+            set inst [eco_inst $inst]
+            eco_buffer_nets $inst
+            set nets [lmap pin {A Y} { [[$inst findITerm $pin] getNet] getName }]
+            hold_to_layers [get_nets [lmap net $nets { eco_escape $net }]] $::env(CLOCK_TRUNK_LAYERS)
+        }
         eco_note "spine delays added: [llength $delays]"
         foreach tap [spine_taps] { eco_note [format "spine tap %s at %.1f ps" [lindex $tap 1] [spine_arrival [lindex $tap 1]]] }
     }

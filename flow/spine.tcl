@@ -82,6 +82,7 @@ proc build_slice_clocks {taps} {
         -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
         {*}$::cts_options
     global_connect
+    hold_clock_trunks
     estimate_parasitics -placement
     spine_report
     set half [expr {$::env(SPINE_STEP_PS) / 2.0}]
@@ -110,8 +111,17 @@ proc build_slice_clocks {taps} {
         set slices [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] + $::env(SLICE_CLOCK_MEAN_PS)}]
         incr tap_delays
     }
+    hold_clock_trunks
     puts [format "slice clocks: registers' mean %.1f ps, slices' %.1f ps; %d delays on the register tree, %d on the taps' tree" \
         [mean_clock_arrival clk SS] $slices $delays $tap_delays]
+}
+
+# The taps' tree, the root gates' nets and the delays reach no register, and are held to
+# the trunk layers as the register tree's upper nets are
+proc hold_clock_trunks {} {
+    set trunks [clock_trunk_nets]
+    hold_to_layers [get_nets $trunks] $::env(CLOCK_TRUNK_LAYERS)
+    puts "slice clocks: [llength $trunks] clock nets held to $::env(CLOCK_TRUNK_LAYERS)"
 }
 
 proc balance_slice_clocks {} {
