@@ -276,7 +276,17 @@ module mactx_calendar
   assign busy            = apply_pending || entering || outstanding != 4'd0;
 
   // Checks
-  closing_in_flight : assert property (@(posedge clk) disable iff (!rst_n)
-      closing_done |-> outstanding != 4'd0);
+  // They start once rst_n has been low for 16 cycles in a row. At power-up the
+  // reset copies of both levels hold their power-up values for a few cycles, before the
+  // top's reset reaches them, and a register can be reset while its inputs are not.
+  logic [4:0] reset_cycles = '0;
+  logic       reset_seen;
+  assign reset_seen = reset_cycles[4];
+  always_ff @(posedge clk)
+    if (!reset_seen) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen)
+      closing_in_flight : assert (!closing_done || outstanding != 4'd0);
+  end
 
 endmodule

@@ -601,10 +601,20 @@ module mactx_read_pipe
                  || (stage_valid[9] && delayed_busy[9]) || (stage_valid[10] && s10_busy)
                  || output_busy;
 
+  // Checks
+  // They start once rst_n has been low for 16 cycles in a row. At power-up the
+  // reset copies of both levels hold their power-up values for a few cycles, before the
+  // top's reset reaches them, and a register can be reset while its inputs are not.
+  logic [4:0] reset_cycles = '0;
+  logic       reset_seen;
+  assign reset_seen = reset_cycles[4];
+  always_ff @(posedge clk_gated)
+    if (!reset_seen) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+
   // The CRC unit keeps step with the slot pipeline, and a port never has three
   // slots in a row, which the window candidates of stage 2 rely on.
   always_ff @(posedge clk_gated) begin
-    if (rst_n) begin
+    if (rst_n && reset_seen) begin
       assert (crc_valid == stage_valid[10]);
       assert (!crc_valid || crc_port == stage_port[10]);
       assert (!(stage_valid[1] && stage_valid[2] && stage_valid[3]

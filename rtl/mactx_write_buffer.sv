@@ -255,9 +255,19 @@ module mactx_write_buffer
   assign busy = |entry_valid;
 
   // Checks
-  entry_for_accept : assert property (@(posedge clk) disable iff (!rst_n)
-      word_accept |-> free_entry != 4'b0000);
-  entry_for_keep : assert property (@(posedge clk) disable iff (!rst_n)
-      word_keep |-> reserved != 4'b0000);
+  // They start once rst_n has been low for 16 cycles in a row. At power-up the
+  // reset copies of both levels hold their power-up values for a few cycles, before the
+  // top's reset reaches them, and a register can be reset while its inputs are not.
+  logic [4:0] reset_cycles = '0;
+  logic       reset_seen;
+  assign reset_seen = reset_cycles[4];
+  always_ff @(posedge clk)
+    if (!reset_seen) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      entry_for_accept : assert (!word_accept || free_entry != 4'b0000);
+      entry_for_keep : assert (!word_keep || reserved != 4'b0000);
+    end
+  end
 
 endmodule

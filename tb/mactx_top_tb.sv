@@ -358,7 +358,8 @@ module mactx_top_tb;
     // configuration stream
     if (cfg_busy && cfg_in_ready === 1'b1)
       fail("cfg_in_ready high while a request waits for its response");
-    if (cfg_out_held && {cfg_out_valid, cfg_out_last, cfg_out_data} !== {1'b1, cfg_out_before})
+    // Before the first reset reaches the decoder, its output holds its power-up state
+    if (outputs_known && cfg_out_held && {cfg_out_valid, cfg_out_last, cfg_out_data} !== {1'b1, cfg_out_before})
       fail("a response word changed before cfg_out_ready took it");
     cfg_out_held = cfg_out_valid === 1'b1 && !cfg_out_ready;
     cfg_out_before = {cfg_out_last, cfg_out_data};
@@ -368,7 +369,7 @@ module mactx_top_tb;
       void'(cfg_send_data.pop_front());
       void'(cfg_send_last.pop_front());
     end
-    if (cfg_out_valid === 1'b1 && cfg_out_ready) begin
+    if (outputs_known && cfg_out_valid === 1'b1 && cfg_out_ready) begin
       cfg_got_data.push_back(cfg_out_data);
       cfg_got_last.push_back(cfg_out_last);
       if (cfg_out_last)
