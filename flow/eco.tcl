@@ -44,7 +44,12 @@ proc eco_note {text} {
 }
 
 proc eco_xy {iterm} {
-    set box [[$iterm getInst] getBBox]
+    # A block's pin stands on its edge, far from the block's middle
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [[$iterm getInst] getBBox]
+    }
     list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
@@ -256,6 +261,8 @@ if {$round eq "clock"} {
                 eco_note [format "pass %d: %s hold %.2f ps at a block pin, left" $pass $name $slack]
                 continue
             }
+            # A net that the repairs were to leave as it was takes a hold buffer here
+            [$iterm getNet] setDoNotTouch 0
             lappend touched [[$iterm getNet] getName]
             set inst [eco_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
                 -location [eco_xy $iterm] -buffer_name eco_hold -net_name eco_hold]]
