@@ -70,6 +70,26 @@ if {[llength $straight]} {
     puts "place: [llength $straight] port buffers between ports and slice pins taken out"
 }
 
+# The nets from a port straight to a slice pin are left as they are from here on (and
+# again at the clock tree, flow/top_clock.tcl). Left to the repairs, two of them
+# (egr_data[7754] and [7787], into slice pins of about 20 fF) got buffers placed in the
+# channel 107 um north, since the margins beside the slices have no rows, and
+# egr_data[7787] then missed setup at SS by 6.3 ps.
+if {$::env(DESIGN) eq "mactx_top"} {
+    set straight_nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![llength [$net getBTerms]]} continue
+        set block_pin 0
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set block_pin 1 } else { set other 1 }
+        }
+        if {$block_pin && !$other} { lappend straight_nets [$net getName] }
+    }
+    set_dont_touch [get_nets $straight_nets]
+    puts "place: [llength $straight_nets] straight port nets left as they are"
+}
+
 # Slew, capacitance and fanout; scan_en and the other wide nets get their buffer trees here
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
