@@ -169,3 +169,13 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,241 with the slice macros
      - top_clock.rst
+   * - straight port nets left alone from placement on (commit d521788)
+     - mactx_top
+     - final database, routed
+     - +4.9 (SS alone, flow's extraction); +13.2 (flat timing); -58.4 in the flow's own report
+     - 0 (SS alone)
+     - -26.5 at 1,371 egress pins at FF and -24.5 at 510 at SS (one corner alone); -15.3 at FF (flat timing); -91.9 in the flow's own report
+     - none
+     - 0 (router)
+     - not kept
+     - top_clock.rst, signoff.rst

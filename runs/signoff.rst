@@ -5,6 +5,52 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Slice, commit 82adf25
+---------------------
+
+The whole run on the layout of commit e9d5ea7 (rebuilt on a new machine; its
+reports and ECO edits repeated the earlier ones at 8 threads), with the slice assertions that
+wait for reset, ``--record``, CPUs 0 to 6, 56 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 61 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 67 s
+    PASS  bench        13 of 13 items passed, 114 s
+    PASS  placement    4 of 4 items passed, 136 s
+    PASS  crossings    2 of 2 items passed, 156 s
+    PASS  coverage     3 of 3 items passed, 159 s
+    PASS  equiv        6 of 6 items passed, 266 s
+    PASS  gatesim      18 of 18 items passed, 812 s
+    PASS  rtl          7 of 7 items passed, 829 s
+    PASS  lvs          7 of 7 items passed, 882 s
+    PASS  grid         7 of 7 items passed, 974 s
+    PASS  power        4 of 4 items passed, 1002 s
+    PASS  electrical   13 of 13 items passed, 1018 s
+    PASS  parasitics   3 of 3 items passed, 1020 s
+    PASS  slack        36 of 36 items passed, 1024 s
+    PASS  corners      11 of 11 items passed, 1024 s
+    PASS  macros       11 of 11 items passed, 1102 s
+    PASS  ir           2 of 2 items passed, 1314 s
+    PASS  drc          3 of 3 items passed, 1640 s
+    PASS  mutants      2 of 2 items passed, 1710 s
+    PASS  exceptions   3 of 3 items passed, 2894 s
+    PASS  constrained  19 of 19 items passed, 2896 s
+    PASS  clocks       16 of 16 items passed, 2896 s
+    PASS  sdc          21 of 21 items passed, 2897 s
+    PASS  routing      6 of 6 items passed, 3332 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mactx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The recorded figures equal those of the run below, and ``runs/signoff.csv`` did
+not change.
+
 Slice, commit e9d5ea7
 ---------------------
 

@@ -185,3 +185,60 @@ buffer nor a hold buffer; the registers now run 40 ps ahead at SS.
 The rules check then found 94 pieces of M5 on the root gates' nets and the
 taps' tree, which had been held to the trunk layers before they were built;
 they are now held after the taps' tree and after each round of delays.
+
+Egress windows at the top
+-------------------------
+
+On the routed top of commit aaefc40, each slice's egress pins were timed at
+the top with one corner a session (flow's extraction) and compared pin by pin
+with the slice's own timing of the same port (its final database, one corner a
+session). The top reads hold 36 to 45 ps below the slice's own figure at SS and
+8 to 26 ps below at FF, and setup 25 ps above at the median. The even slices
+(``u_slice0``, 2, 4 and 6) lose most at FF, where their ``clk_gated`` pins come in
+up to 17 ps after the odd slices' (254 to 271 ps; 358 to 367 ps at SS). The
+top's input budgets count from the top's registers, whose tree leaves the clock
+port apart from the taps' tree, so OCV counts on both whole clock paths. The
+setup and hold of each pin add up to 97 ps or more at SS: the windows are wide
+enough, and only their place in the cycle is off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - hold at the top less the slice's own, SS (worst / median)
+     - the same at FF
+     - setup at the top less the slice's own, SS (median)
+   * - u_slice0, u_slice2
+     - -45 / -44 ps
+     - -26 / -25 ps
+     - +30 ps
+   * - u_slice4, u_slice6
+     - -38 / -37 ps
+     - -19 / -18 ps
+     - +23 ps
+   * - odd slices
+     - -39 / -37 ps
+     - -10 / -8 ps
+     - +24 ps
+
+Two trials followed, neither kept:
+
+- The slice keeping 60 ps of hold in hand at its egress inputs instead of 20
+  ps (its constraints, full slice flow). The slice's own timing then missed
+  setup at SS by up to 38 ps (``u_read.s7_data[558]``, with SS alone), on the
+  read side as well as on the egress control inputs, against +9.0 ps in its
+  sign-off run: the thousand added hold buffers moved the whole placement. The
+  constraint was taken back and the slice rebuilt to its signed-off layout.
+- Port buffers at the top, in rows in 10 um margins beside the slices. With the
+  margins open to every cell after global placement, 222 registers and about
+  6,000 repair buffers went there and the register tree grew to 28 levels
+  (mean arrival 862 ps at SS against 617); with the margins as an exclusive
+  region for the port buffers alone, the tree was back at 13 levels but global
+  routing stopped with 5% of the die over capacity, up to 535% in the channel
+  between ``u_slice0`` and ``u_slice1``. The cause of that congestion was not
+  found in this session, and the trial was taken back.
+
+Kept from these trials: the nets from a port straight to a slice pin are left
+to themselves from placement on, not only from the clock tree on, so that
+``egr_data[7754]`` and ``egr_data[7787]`` no longer get repair buffers in the
+channel 107 um north (``egr_data[7787]`` had missed setup at SS by 6.3 ps).

@@ -7,23 +7,24 @@ a top level with the in-band configuration decoder and register ring, a shared
 pause/PFC frame generator, the TX timestamp unit and the slices' root clock
 gates. It is built on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C).
 
-**Status: not signed off.** Both levels are synthesized, placed, clock-tree
-built, routed with no router violation and written to GDS at full size. The
-slice's full sign-off run passes every check but three small items: hold
-misses by 2.1 ps at one input port at the fast corner, one port register is
-clocked 43.7 ps off the mean (37 ps allowed), and one input port lost its
-buffer in the repairs. The top's layout is clean by the router and the rules
-check, but flat timing across the hierarchy misses its clock insertion (670 ps
-against 650), skew, and setup and hold on the egress ports. Both testbenches pass every
-run on the RTL. The figures below come from local runs of commit `5a84fa7` on
-8 threads, except where a row names another run (records in [runs/](runs/));
-later commits change only documents, checks, sign-off entries and comments.
-Figures that rest on the typical-only SRAM views are estimates.
+**Status: the slice is signed off; the top is not.** Both levels are
+synthesized, placed, clock-tree built, routed with no router violation and
+written to GDS at full size. The slice's whole sign-off run ends in
+**SIGNOFF PASS** (28 checks; setup +9.0 ps at SS, hold +5.3 ps at FF). The top
+is routed on the slice's views and meets setup at SS, in flat timing across the
+hierarchy too, but misses hold on egress pins into the slices (up to 26.5 ps at
+FF), the clock insertion through the hierarchy by 9 ps, the port buffers that
+sign-off asks for on 18,400 ports, and the clock trunk rule on 22 short wire
+pieces; its power and drop checks stop on the locked limits (see below). The
+figures below come from local runs of commit `d521788` on 8 threads, except where a row names another run (records in
+[runs/](runs/)). Figures that rest on the typical-only SRAM views are estimates.
 
-**RTL freeze** is declared at commit `de03a47`, the last commit that changed
-`rtl/`. The runs since then called for no RTL change: the open items are in
-the layout, the constraints and the top's clock tree. A later RTL change needs
-a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit `de03a47`. One RTL change came after it,
+at commit `82adf25`, for a failing check: the top's gate-level runs in sign-off
+stopped at time 0 on slice assertions checked before the slices' registered
+resets had taken the top's reset. The assertions now wait until `rst_n` has
+been low for 16 cycles; the synthesized netlist is unchanged. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ![Routed slice: the eight buffer memories in two rows, each facing west to its own channel, the context memory east of them](runs/mactx_slice_routed.png)
 
@@ -31,38 +32,49 @@ a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: setup met in sign-off, hold -2.1 ps at 1 of 46,784 endpoints (open); top: flat timing setup -62.4 ps, hold -34.5 ps (open) | sign-off `slack`, flat timing |
-| cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times), 106,540 placed | synthesis, placement report |
-| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,473 synthesized, 47,629 placed | synthesis, placement report |
-| SLVT share | at most 25% of cells | slice 22.0%, top 22.0% after routing | final reports |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +9.0 ps, hold +5.3 ps); top: setup met (+4.9 ps with SS alone, +13.2 ps flat), hold -26.5 ps at FF and -24.5 ps at SS on egress pins (open) | slice sign-off `slack`; top: flow's extraction one corner a session, flat timing |
+| cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
+| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,473 synthesized | synthesis |
+| SLVT share | at most 25% of cells | final netlists: slice 22.0%, top 17.5% (synthesized: 5.5%, 2.9%) | SLVT check |
 | latency | at most 16 cycles | 16 (slice and top benches) | bench `latency`, top `workload` |
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
 | routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
-| clock trunks | M5-M6 in a slice, M6-M7 at the top | 0 violations at both levels | rules check |
+| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 22 short pieces on seven register tree nets (open) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | insertion 670.2 ps, skew 179.8 ps at SS (open) | flat timing |
-| IR drop | 0.4% slice, 2.1% top | slice: 0.31% on VDD, 0.29% on VSS (estimate); top: not run, see below | sign-off `ir` |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 107.8 ps at SS, 85.1 ps at FF; insertion 659.2 ps at SS (open) | flat timing |
+| IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
 | idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
-| equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check |
-| mutants | 85% of 30, 70% of 20 in control | slice 86.7%, 90%; top 70% (open), 75% | sign-off `mutants` |
+| equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
+| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: below the bar (open, figure in the pending list) | sign-off `mutants` |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
-runs). The slice's full sign-off run was made with the pending list of its
-previous layout, so it ended FAIL on rows that it no longer needed; its only
-misses are the three listed items above, and with the present list it would
-end OPEN (not rerun). The top's sign-off run
-(all checks but the function checks and DRC) fails on the egress ports into the slices (setup -76.8 ps,
-hold -26.6 ps at FF), which the top's tree reaches up to 180 ps apart, on
-18,376 port nets that have no buffer at the top, and on slew at three pins.
-Its power and drop checks stop on the locked limits, which give the memories'
-power at the top although every memory stands inside a slice; that item is open
-for the limits. Its timing audit of the functional mode at SS ran past its
-time-out, so the clocks, constraint and exception checks were not judged.
-Not done yet: an ECO stage for the slice's last hold miss and
-port buffer, a top tree that brings every slice's clock pins in together, and
-the port buffers of the top.
+runs, [runs/top_clock.rst](runs/top_clock.rst) the top's clock and egress
+trials). The open items, all at the top:
+
+- Hold on the egress pins into the slices. The top's input budgets count from
+  the top's registers, whose tree shares no trunk with the slices' taps, and the
+  top reads each egress pin's hold 36 to 45 ps below the slice's own figure at
+  SS. The windows are wide enough (97 ps or more at SS); their place in the
+  cycle is off. Two fixes were tried and taken back: more hold in hand at the
+  slice's egress inputs (the slice then missed setup by 38 ps) and port buffers
+  in rows beside the slices (global routing overflowed).
+- Port buffers: sign-off's electrical check asks for a buffer between each port
+  and the logic, and 18,400 top ports run straight to slice pins, since the
+  margins beside the slices have no rows.
+- Clock insertion through the hierarchy, 659.2 ps against 650.
+- 22 short pieces of the register tree's trunk nets off M6-M7, beside buffer
+  pins; a rerouting step for them in the ECO round is not written.
+- The top bench's mutant score is under the bar.
+- Power and drop at the top: the locked limits give the memories' power
+  (`macro_mw`) for the top, whose memories all stand inside the hardened
+  slices, and sign-off's power check stops with an error on it. That item stays
+  open for the limits; the top's drop check takes its currents from the power
+  check and was not run.
+- The top's whole sign-off run: it takes over two hours, and in this session the
+  top was run in two parts that leave out DRC and the timing audit (clocks,
+  constraints, exceptions); see the run record.
 
 ## Layout of the repository
 
