@@ -51,6 +51,39 @@ wait for reset, ``--record``, CPUs 0 to 6, 56 minutes::
 The recorded figures equal those of the run below, and ``runs/signoff.csv`` did
 not change.
 
+Top, commit d521788
+-------------------
+
+The top's whole run takes over two hours, and it was not made in this
+session. The checks ran in parts instead, each with ``--only`` (so no part is a
+sign-off). The first two parts, side by side on CPUs 0 to 7 and 8 to 14, were
+stopped by the kernel's out-of-memory killer after 20 minutes (one process of
+the first part had reached 21 GB); what they had finished stands below, and the
+rest ran again one part a time, without the routing and LVS checks::
+
+    PASS  lock, size, structure, design, equiv, crossings (7 of 7), bench (12 of 12)
+    PASS  gatesim      16 of 17 items passed: the 16 runs pass; the 17th item
+                       asked for the pending row of the old gate-level miss to go
+    PASS  placement, grid (7 of 7), macros (7 of 7), parasitics, corners (11 of 11)
+    PASS  coverage     3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst load_slew35382/A 0.409 ns (at most 0.32)
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    FAIL  slack        30 of 37 items passed
+            fail pending/setup/func/SS: nothing fails under the pending row: remove the row
+            fail hold/func/SS: -0.019359 ns, egr_data[753] to u_slice0/egr_data[753]; 300 of 28307 endpoints miss
+            fail hold/func/TT: -0.015401 ns, egr_data[49] to u_slice0/egr_data[49]; 118 of 28307 endpoints miss
+            fail hold/func/FF: -0.021823 ns, egr_data[49] to u_slice0/egr_data[49]; 691 of 28307 endpoints miss
+            (the same in the shift mode)
+    figures: setup_slack_ns=0.023372 hold_slack_ns=-0.021823
+
+Setup now passes at every corner, and the two rows that it made stale (the
+setup miss and the gate-level miss) have left the pending list. Not run on this
+layout: routing, LVS, DRC, power and the drop (power stops on the locked
+``macro_mw`` entries, as in the run below), levels and record. The mutants and
+the timing audit (clocks, constraints, exceptions) are reported in the closing
+lines of this section where they finished.
+
 Slice, commit e9d5ea7
 ---------------------
 

@@ -11,9 +11,9 @@ gates. It is built on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C).
 synthesized, placed, clock-tree built, routed with no router violation and
 written to GDS at full size. The slice's whole sign-off run ends in
 **SIGNOFF PASS** (28 checks; setup +9.0 ps at SS, hold +5.3 ps at FF). The top
-is routed on the slice's views and meets setup at SS, in flat timing across the
-hierarchy too, but misses hold on egress pins into the slices (up to 26.5 ps at
-FF), the clock insertion through the hierarchy by 9 ps, the port buffers that
+is routed on the slice's views and meets setup in sign-off and in flat timing
+across the hierarchy, but misses hold on egress pins into the slices (up to
+21.8 ps at FF in sign-off), the clock insertion through the hierarchy by 9 ps, the port buffers that
 sign-off asks for on 18,400 ports, and the clock trunk rule on 22 short wire
 pieces; its power and drop checks stop on the locked limits (see below). The
 figures below come from local runs of commit `d521788` on 8 threads, except where a row names another run (records in
@@ -32,7 +32,7 @@ change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +9.0 ps, hold +5.3 ps); top: setup met (+4.9 ps with SS alone, +13.2 ps flat), hold -26.5 ps at FF and -24.5 ps at SS on egress pins (open) | slice sign-off `slack`; top: flow's extraction one corner a session, flat timing |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +9.0 ps, hold +5.3 ps); top: setup met in sign-off at every corner and in flat timing (+13.2 ps), hold -21.8 ps at FF, -19.4 ps at SS and -15.4 ps at TT on egress pins (open) | sign-off `slack` of each level, flat timing |
 | cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
 | cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,473 synthesized | synthesis |
 | SLVT share | at most 25% of cells | final netlists: slice 22.0%, top 17.5% (synthesized: 5.5%, 2.9%) | SLVT check |
