@@ -80,9 +80,15 @@ rest ran again one part a time, without the routing and LVS checks::
 Setup now passes at every corner, and the two rows that it made stale (the
 setup miss and the gate-level miss) have left the pending list. Not run on this
 layout: routing, LVS, DRC, power and the drop (power stops on the locked
-``macro_mw`` entries, as in the run below), levels and record. The mutants and
-the timing audit (clocks, constraints, exceptions) are reported in the closing
-lines of this section where they finished.
+``macro_mw`` entries, as in the run below), levels and record. The ``rtl``
+check was in the part that the kernel stopped and did not run again.
+
+The mutants ran alone afterwards (CPUs 8 to 14, 20 minutes)::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent)
+
+The control-logic item passed, and the score is the one already listed.
 
 Slice, commit e9d5ea7
 ---------------------
