@@ -90,6 +90,10 @@ The mutants ran alone afterwards (CPUs 8 to 14, 20 minutes)::
 
 The control-logic item passed, and the score is the one already listed.
 
+The timing audit (``--only clocks,sdc,constrained,exceptions``, CPUs 0 to 7)
+had written its FF reports but not ended after 86 minutes, and was stopped
+before the session's end; none of its four checks has a verdict on this layout.
+
 Slice, commit e9d5ea7
 ---------------------
 

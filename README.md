@@ -46,7 +46,7 @@ change needs a reason from a report, a review or a failing test.
 | IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
 | idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
-| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: below the bar (open, figure in the pending list) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: 70% (21 of 30, open), control logic passes | sign-off `mutants` |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
@@ -60,9 +60,10 @@ trials). The open items, all at the top:
   cycle is off. Two fixes were tried and taken back: more hold in hand at the
   slice's egress inputs (the slice then missed setup by 38 ps) and port buffers
   in rows beside the slices (global routing overflowed).
-- Port buffers: sign-off's electrical check asks for a buffer between each port
-  and the logic, and 18,400 top ports run straight to slice pins, since the
-  margins beside the slices have no rows.
+- Port buffers and slew: sign-off's electrical check asks for a buffer between
+  each port and the logic, and 18,400 top ports run straight to slice pins,
+  since the margins beside the slices have no rows; slew is over 320 ps at 8
+  pins (worst 409 ps at a repair buffer's input).
 - Clock insertion through the hierarchy, 659.2 ps against 650.
 - 22 short pieces of the register tree's trunk nets off M6-M7, beside buffer
   pins; a rerouting step for them in the ECO round is not written.
@@ -72,9 +73,12 @@ trials). The open items, all at the top:
   slices, and sign-off's power check stops with an error on it. That item stays
   open for the limits; the top's drop check takes its currents from the power
   check and was not run.
-- The top's whole sign-off run: it takes over two hours, and in this session the
-  top was run in two parts that leave out DRC and the timing audit (clocks,
-  constraints, exceptions); see the run record.
+- The top's whole sign-off run: it takes over two hours and was not made in
+  this session. Its checks ran in parts with `--only`; two parts run side by
+  side were stopped by the out-of-memory killer. Not run on the present top
+  layout: routing, LVS, DRC, power, the drop and `rtl`; the timing audit
+  (clocks, constraints, exceptions) had not finished after 86 minutes and was
+  stopped. See the run record.
 
 ## Layout of the repository
 
