@@ -425,11 +425,13 @@ module mactx_classify
   // They start once rst_n has been low for 16 cycles in a row. At power-up the
   // reset copies of both levels hold their power-up values for a few cycles, before the
   // top's reset reaches them, and a register can be reset while its inputs are not.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_cycles = '0;
   logic       reset_seen;
   assign reset_seen = reset_cycles[4];
   always_ff @(posedge clk)
     if (!reset_seen) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+  /* verilator lint_on PROCASSINIT */
   always_ff @(posedge clk) begin
     if (rst_n && reset_seen)
       releases_held : assert (!rel_valid || {2'b00, rel_count} <= port_count[rel_port]);

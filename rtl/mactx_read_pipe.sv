@@ -605,11 +605,13 @@ module mactx_read_pipe
   // They start once rst_n has been low for 16 cycles in a row. At power-up the
   // reset copies of both levels hold their power-up values for a few cycles, before the
   // top's reset reaches them, and a register can be reset while its inputs are not.
+  /* verilator lint_off PROCASSINIT */
   logic [4:0] reset_cycles = '0;
   logic       reset_seen;
   assign reset_seen = reset_cycles[4];
   always_ff @(posedge clk_gated)
     if (!reset_seen) reset_cycles <= rst_n ? 5'd0 : reset_cycles + 5'd1;
+  /* verilator lint_on PROCASSINIT */
 
   // The CRC unit keeps step with the slot pipeline, and a port never has three
   // slots in a row, which the window candidates of stage 2 rely on.
