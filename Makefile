@@ -163,7 +163,11 @@ $(LEVEL_DIR)/5_4_eco_hold.odb: $(call stamps,$(LEVEL_DIR)/5_3_eco_clock.odb $(EC
 	ECO_ROUND=hold SIGNOFF_CORNER=FF ECO_IN=$(LEVEL_DIR)/5_3_eco_clock.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \
 	    $(PIN) $(PNR) flow/eco.tcl 2>&1 | tee $(LEVEL_DIR)/5_4_eco_hold.log
 
-$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_4_eco_hold.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+$(LEVEL_DIR)/5_5_eco_setup.odb: $(call stamps,$(LEVEL_DIR)/5_4_eco_hold.odb $(ECO_TOOLS))
+	ECO_ROUND=setup SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_4_eco_hold.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \
+	    $(PIN) $(PNR) flow/eco.tcl 2>&1 | tee $(LEVEL_DIR)/5_5_eco_setup.log
+
+$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
         flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 

@@ -7,9 +7,13 @@
 #
 #   ECO_ROUND=clock, at SS: a buffer after each data input port that lacks one, and port
 #     registers whose clock comes in far from the mean arrival moved to a leaf net of the
-#     same branch that comes in nearer it.
+#     same branch that comes in nearer it. It also writes the setup at SS of every
+#     endpoint of ECO_HOLD_PORTS, for the hold round.
 #   ECO_ROUND=hold, at FF: a delay buffer before each endpoint whose hold slack is under
-#     ECO_HOLD_MARGIN, where its setup slack leaves room for it.
+#     ECO_HOLD_MARGIN, or under ECO_HOLD_PORT_MARGIN from ECO_HOLD_PORTS, where its setup
+#     slack leaves room for it.
+#   ECO_ROUND=setup, at SS: a delay cell of the hold round whose endpoint has under
+#     ECO_SETUP_ROOM of setup becomes the plain buffer.
 #
 # Every edit is written to LEVEL_DIR/5_eco_ROUND.txt.
 
@@ -235,21 +239,61 @@ if {$round eq "clock"} {
 } elseif {$round eq "hold"} {
     set margin $::env(ECO_HOLD_MARGIN)
     set added 0
-    for {set pass 1} {$pass <= 3} {incr pass} {
-        set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
-        if {![llength $ends]} break
-        foreach path $ends {
+
+    # Endpoints of the held ports: their setup at SS, from the clock round
+    set held_ports {}
+    set setup_ss {}
+    if {$::env(ECO_HOLD_PORTS) ne ""} {
+        set held_ports [get_ports $::env(ECO_HOLD_PORTS)]
+        set file [open $out/5_eco_setup_ss.txt]
+        while {[gets $file line] >= 0} { dict set setup_ss [lindex $line 0] [lindex $line 1] }
+        close $file
+        eco_note "setup at SS read for [dict size $setup_ss] endpoints of the held ports"
+    }
+
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        set wanted {}
+        if {[llength $held_ports]} {
+            foreach path [find_timing_paths -path_delay min -from $held_ports -group_path_count 20000 \
+                    -endpoint_path_count 1 -slack_max $::env(ECO_HOLD_PORT_MARGIN)] {
+                dict set wanted [get_full_name [get_property $path endpoint]] [list $path $::env(ECO_HOLD_PORT_MARGIN)]
+            }
+        }
+        foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+            set name [get_full_name [get_property $path endpoint]]
+            if {![dict exists $wanted $name]} { dict set wanted $name [list $path $margin] }
+        }
+        if {![dict size $wanted]} break
+        dict for {name entry} $wanted {
+            lassign $entry path target
             set pin [get_property $path endpoint]
-            set name [get_full_name $pin]
             set slack [get_property $path slack]
             if {[catch {get_property $pin lib_pin_name}]} {
                 eco_note [format "pass %d: %s hold %.2f ps at an output port, left" $pass $name $slack]
                 continue
             }
-            set setup [get_property $pin slack_max]
-            if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
-                eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps here: no room, left" $pass $name $slack $setup]
-                continue
+
+            # The delay cell: the smallest that covers the shortfall at FF, where a held
+            # port's endpoint still keeps ECO_HOLD_SS_ROOM of setup at SS
+            set cell $::env(ECO_HOLD_BUFFER)
+            set cost_ss 0.0
+            if {[dict exists $setup_ss $name]} {
+                foreach {master delay_ff delay_ss} $::env(ECO_HOLD_PORT_CELLS) {
+                    set cell $master
+                    set cost_ss $delay_ss
+                    if {$delay_ff >= $target - $slack} break
+                }
+                set setup [dict get $setup_ss $name]
+                if {$setup - $cost_ss < $::env(ECO_HOLD_SS_ROOM)} {
+                    eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps at SS: no room, left" $pass $name $slack $setup]
+                    continue
+                }
+            } else {
+                set setup [get_property $pin slack_max]
+                if {$setup < $::env(ECO_HOLD_SETUP_ROOM)} {
+                    eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps here: no room, left" $pass $name $slack $setup]
+                    continue
+                }
             }
             set iterm [$block findITerm [string map {\\ {}} $name]]
             if {$iterm eq "NULL" && [$block findBTerm [string map {\\ {}} $name]] ne "NULL"} {
@@ -264,47 +308,89 @@ if {$round eq "clock"} {
             # A net that the repairs were to leave as it was takes a hold buffer here
             [$iterm getNet] setDoNotTouch 0
             lappend touched [[$iterm getNet] getName]
-            set inst [eco_inst [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $pin] \
+            set inst [eco_inst [insert_buffer -buffer_cell $cell -load_pins [list $pin] \
                 -location [eco_xy $iterm] -buffer_name eco_hold -net_name eco_hold]]
             eco_buffer_nets $inst
-            eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps: %s added" $pass $name $slack $setup [$inst getName]]
+            if {[dict exists $setup_ss $name]} { dict set setup_ss $name [expr {$setup - $cost_ss}] }
+            eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps: %s (%s) added" $pass $name $slack $setup \
+                [$inst getName] [[$inst getMaster] getName]]
             incr added
         }
     }
     eco_note "hold buffers added: $added"
-} else {
-    error "ECO_ROUND must be clock or hold, not $round"
-}
-
-# The edits' cells are placed; every other cell stays where it is
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getName] in $new_insts} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+} elseif {$round eq "setup"} {
+    # A delay cell of the hold round that costs its endpoint setup at SS becomes the
+    # plain buffer, whose drive does not slow on a long wire
+    set faster [[ord::get_db] findMaster $::env(ECO_HOLD_BUFFER)]
+    set swapped 0
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+            -slack_max $::env(ECO_SETUP_ROOM)] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        set iterm [$block findITerm [string map {\\ {}} $name]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        set inst [$driver getInst]
+        if {![string match eco_hold* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {$master eq $::env(ECO_HOLD_BUFFER)} {
+            eco_note [format "%s setup %.2f ps behind %s (%s): left" $name $slack [$inst getName] $master]
+            continue
+        }
+        $inst swapMaster $faster
+        eco_buffer_nets $inst
+        eco_note [format "%s setup %.2f ps: %s from %s to %s" $name $slack [$inst getName] $master [$faster getName]]
+        incr swapped
     }
+    eco_note "delay cells swapped: $swapped"
+} else {
+    error "ECO_ROUND must be clock, hold or setup, not $round"
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
 
-# The touched nets are routed anew
-set touched [lsort -unique $touched]
-foreach name $touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+# A round without edits leaves the database as it was
+if {[llength $new_insts] || [llength $touched]} {
+    # The edits' cells are placed; every other cell stays where it is
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getName] in $new_insts} continue
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+
+    # The touched nets are routed anew
+    set touched [lsort -unique $touched]
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    eco_note "nets routed anew: [llength $touched]"
+    global_route -end_incremental
+    detailed_route -output_drc $out/5_eco_${round}_drc.rpt {*}$detailed_route_options
 }
-eco_note "nets routed anew: [llength $touched]"
-global_route -end_incremental
-detailed_route -output_drc $out/5_eco_${round}_drc.rpt {*}$detailed_route_options
 
 # The round's result at its corner, on the new wires
 extract_parasitics -ext_model_file $::env(RCX_RULES) {*}$extract_options -for_timing
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# The clock round runs at SS: it leaves the setup of the held ports' endpoints to the hold round
+if {$round eq "clock" && $::env(ECO_HOLD_PORTS) ne ""} {
+    set file [open $out/5_eco_setup_ss.txt w]
+    foreach path [find_timing_paths -path_delay max -from [get_ports $::env(ECO_HOLD_PORTS)] -group_path_count 20000 \
+            -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        puts $file [format "%s %.2f" [get_full_name $pin] [get_property $pin slack_max]]
+    }
+    close $file
+}
 close $log
 tee -file $out/5_eco_$round.txt -append {report_worst_slack -max}
 tee -file $out/5_eco_$round.txt -append {report_worst_slack -min}

@@ -16,3 +16,19 @@ export ECO_HOLD_MARGIN ?= 6
 export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_SETUP_ROOM = 150
 export ECO_HOLD_BLOCK_PINS ?= 1
+
+# The slice's egress inputs keep 40 ps of hold at FF, not 6: the top reads their hold up
+# to 34 ps below the slice's own figure, since the top's port budgets count from its own
+# registers, whose clock path shares nothing with the slices' (OCV on both whole paths).
+# Each endpoint gets the smallest delay cell that covers its shortfall, where it keeps 20
+# ps of setup at SS. Each cell's hold gained at FF and setup lost at SS, in ps, are as
+# measured on this slice's endpoints (the tenth percentile of the gain and the ninetieth
+# of the loss; see the ECO record).
+ifeq ($(LEVEL),mactx_slice)
+export ECO_HOLD_PORTS = egr_data* egr_port* egr_bytes* egr_sop* egr_eop* egr_tsreq* egr_valid
+endif
+export ECO_HOLD_PORTS ?=
+export ECO_HOLD_PORT_MARGIN = 40
+export ECO_HOLD_PORT_CELLS = BUFx2_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 22 71 HB3xp67_ASAP7_75t_R 34 94 HB4xp67_ASAP7_75t_R 42 117
+export ECO_HOLD_SS_ROOM = 20
+export ECO_SETUP_ROOM = 3
