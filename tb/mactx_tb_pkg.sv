@@ -186,15 +186,21 @@ package mactx_tb_pkg;
 
     // Next word of one port: frames follow each other directly while the
     // port's queue holds any, and the lanes after the last end stay empty.
+    // A word takes at most two starts and two ends, so a frame that would be
+    // the third to end in the word waits for the next one. That binds only
+    // frames of 56 bytes or less.
     function tb_word build(int port);
       tb_word word = new;
       int starts = 0;
+      int ends = 0;
       word.port = port;
       for (int lane = 0; lane < 16; lane++) begin
         tb_frame frame;
         int count;
         if (current[port] == null) begin
           if (queue[port].size() == 0 || starts == 2)
+            break;
+          if (ends == 2 && queue[port][0].data.size() <= 8 * (16 - lane))
             break;
           current[port] = queue[port].pop_front();
           offset[port] = 0;
@@ -220,6 +226,7 @@ package mactx_tb_pkg;
           word.eop[lane] = 1;
           word.bytes[3 * lane +: 3] = 3'(count - 1);
           current[port] = null;
+          ends++;
         end
         // The 31 lanes from the first lane take two words from lane 0 or 1, three from later lanes.
         if (frame.ready_cycle < 0

@@ -146,6 +146,7 @@ module mactx_top_tb;
   longint reset_start = -100;
   longint reset_end = -100;
   longint tod_reset_end_ns = -1000;
+  real tod_release_ns = -1000.0;
   bit outputs_known;
   int expected_format_errors[SLICES];
   int expected_underruns[SLICES];
@@ -212,6 +213,8 @@ module mactx_top_tb;
   end
 
   always @(negedge tod_clk) begin
+    if (!tod_rst_n && !tod_reset_request)
+      tod_release_ns = $realtime;
     tod_rst_n = !tod_reset_request;
     tod_step = (tod_step + 1) % 5;
     tod_time = tod_time + (tod_step == 0 ? 64'd209716 : 64'd209715);
@@ -762,7 +765,7 @@ module mactx_top_tb;
                        count, head0[6:4], head0[3:0], item.slice, item.port, item.cycle));
       else if (head0[30] && !stamp_matches(stamp, item.time_ns, item.lane, fresh_after_ns, taken_ns)) begin
         if (stamp_matches(stamp, item.time_ns, item.lane, 0.0, taken_ns))
-          fail($sformatf("record %0d (slice %0d port %0d, cycle %0d) is marked valid but comes from a snapshot taken %0.1f ns before the reset ended",
+          fail($sformatf("record %0d (slice %0d port %0d, cycle %0d) is marked valid but comes from a snapshot taken %0.1f ns before the first that can be fresh",
                          count, item.slice, item.port, item.cycle, fresh_after_ns - taken_ns));
         else
           fail($sformatf("record %0d (slice %0d port %0d lane %0d, cycle %0d): stamp %h fits no snapshot",
@@ -1367,8 +1370,10 @@ module mactx_top_tb;
       check_slice_counters(s);
   endtask
 
-  // Every slice on a 32-entry calendar of short frames, then packed minimum frames, then removals
+  // Every slice on a 32-entry calendar of short frames, then packed minimum frames, deep queues of
+  // frames down to one byte, and removals
   task automatic run_packed();
+    int breadth[SLICES] = '{1, 2, 3, 3, 4, 5, 8, 16};
     int one[$] = '{0};
     int mixed[$] = '{0, 4, 0, 5, 0, 4, 0, 6};
     max_cycles = 16000;
@@ -1397,6 +1402,28 @@ module mactx_top_tb;
       @(tick);
     end
     drain();
+
+    // Deep queues of frames of 1 to 130 bytes. The egress outruns the slots, so
+    // each buffer stays at seven words, and words hold two ends in any lanes.
+    // Each slice serves its own number of ports, so the slots of a port come
+    // at a different spacing in each. Slice 0 keeps its calendar, since the
+    // bench cannot tell when an unchanged calendar has switched.
+    for (int s = 1; s < SLICES; s++) begin
+      int first[$];
+      for (int p = 0; p < breadth[s]; p++)
+        first.push_back(p);
+      write_shadow(s, first);
+    end
+    apply_shadows(8'hFE);
+    repeat (800) begin
+      for (int s = 0; s < SLICES; s++)
+        top_up(s, 16'((1 << breadth[s]) - 1), 24, 1, 130);
+      @(tick);
+    end
+    drain();
+    for (int s = 1; s < SLICES; s++)
+      write_shadow(s, one);
+    apply_shadows(8'hFE);
 
     // three ports join, then leave while port 0 is busy
     for (int s = 0; s < SLICES; s++)
@@ -1547,7 +1574,8 @@ module mactx_top_tb;
     end
   endtask
 
-  // A core reset alone in each cycle of the ToD handshake, then a stamped frame
+  // A core reset alone in each cycle of the ToD handshake with a stamped frame after it, then ToD
+  // resets alone in stamped traffic
   task automatic run_tod_handshake();
     bit [31:0] data;
     int count;
@@ -1594,6 +1622,28 @@ module mactx_top_tb;
         fail($sformatf("%0d records after the reset at offset %0d, expected 2", count, offset));
       if (records_valid != valid_before + 1)
         fail($sformatf("the record of a frame sent 90 cycles after the reset at offset %0d is not valid", offset));
+    end
+
+    // A ToD reset alone, each time at another phase of the handshake, while
+    // slice 0 sends stamped frames across its end. The ToD side comes out of
+    // reset through a synchronizer of two tod_clk registers, so no valid stamp
+    // may rest on a snapshot taken at the first two tod_clk edges after
+    // tod_rst_n rises.
+    max_cycles = cycle + 8 * 1500;
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(40 + 3 * round);
+      tod_reset_request = 1;
+      wait_cycles(12);
+      for (int k = 0; k < 60; k++)
+        gen[0].add(make_frame(0, 60, k % 6 == 0));
+      repeat (8)
+        @(negedge tod_clk);
+      tod_reset_request = 0;
+      drain();
+      wait_cycles(40);
+      read_records(0, tod_release_ns + 2.0 * tod_period_ns, count);
+      if (count != 10)
+        fail($sformatf("%0d records after the ToD reset of round %0d, expected 10", count, round));
     end
   endtask
 
