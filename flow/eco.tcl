@@ -8,10 +8,11 @@
 #   ECO_ROUND=clock, at SS: a buffer after each data input port that lacks one, and port
 #     registers whose clock comes in far from the mean arrival moved to a leaf net of the
 #     same branch that comes in nearer it. It also writes the setup at SS of every
-#     endpoint of ECO_HOLD_PORTS, for the hold round.
+#     endpoint and cell input in the fanout of ECO_HOLD_PORTS, for the hold round.
 #   ECO_ROUND=hold, at FF: a delay buffer before each endpoint whose hold slack is under
 #     ECO_HOLD_MARGIN, or under ECO_HOLD_PORT_MARGIN from ECO_HOLD_PORTS, where its setup
-#     slack leaves room for it.
+#     slack leaves room for it, or else at the nearest cell input upstream on the path
+#     whose setup does.
 #   ECO_ROUND=setup, at SS: a delay cell of the hold round whose endpoint has under
 #     ECO_SETUP_ROOM of setup becomes the plain buffer.
 #
@@ -240,7 +241,20 @@ if {$round eq "clock"} {
     set margin $::env(ECO_HOLD_MARGIN)
     set added 0
 
-    # Endpoints of the held ports: their setup at SS, from the clock round
+    # The top's register tree against the slices' taps, at this corner
+    if {$::env(DESIGN) eq "mactx_top"} {
+        source flow/spine.tcl
+        source $::env(CLOCK_SETTINGS)
+        foreach inst [spine_center_hold $::env(SPINE_CENTER_STEPS)] {
+            set inst [eco_inst $inst]
+            eco_buffer_nets $inst
+            set nets [lmap pin {A Y} { [[$inst findITerm $pin] getNet] getName }]
+            hold_to_layers [get_nets [lmap net $nets { eco_escape $net }]] $::env(CLOCK_TRUNK_LAYERS)
+            eco_note "clock delay [$inst getName] added, driving [[[$inst findITerm Y] getNet] getName]"
+        }
+    }
+
+    # Endpoints and cell inputs of the held ports: their setup at SS, from the clock round
     set held_ports {}
     set setup_ss {}
     if {$::env(ECO_HOLD_PORTS) ne ""} {
@@ -248,7 +262,7 @@ if {$round eq "clock"} {
         set file [open $out/5_eco_setup_ss.txt]
         while {[gets $file line] >= 0} { dict set setup_ss [lindex $line 0] [lindex $line 1] }
         close $file
-        eco_note "setup at SS read for [dict size $setup_ss] endpoints of the held ports"
+        eco_note "setup at SS read for [dict size $setup_ss] endpoints and cell inputs of the held ports"
     }
 
     for {set pass 1} {$pass <= 4} {incr pass} {
@@ -285,8 +299,25 @@ if {$round eq "clock"} {
                 }
                 set setup [dict get $setup_ss $name]
                 if {$setup - $cost_ss < $::env(ECO_HOLD_SS_ROOM)} {
-                    eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps at SS: no room, left" $pass $name $slack $setup]
-                    continue
+                    # Upstream, on a branch that the endpoint's slower paths do not take
+                    set branch {}
+                    foreach point [lreverse [lrange [get_property $path points] 0 end-1]] {
+                        set other [get_property $point pin]
+                        set other_name [get_full_name $other]
+                        if {[get_property $other direction] ne "input" || ![dict exists $setup_ss $other_name]} continue
+                        if {[dict get $setup_ss $other_name] - $cost_ss < $::env(ECO_HOLD_SS_ROOM)} continue
+                        set branch $other
+                        break
+                    }
+                    if {$branch eq ""} {
+                        eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps at SS: no room, left" $pass $name $slack $setup]
+                        continue
+                    }
+                    eco_note [format "pass %d: %s hold %.2f ps, setup %.1f ps at SS: upstream at %s, setup %.1f ps" \
+                        $pass $name $slack $setup $other_name [dict get $setup_ss $other_name]]
+                    set pin $branch
+                    set name $other_name
+                    set setup [dict get $setup_ss $name]
                 }
             } else {
                 set setup [get_property $pin slack_max]
@@ -373,7 +404,32 @@ if {[llength $new_insts] || [llength $touched]} {
     }
     eco_note "nets routed anew: [llength $touched]"
     global_route -end_incremental
-    detailed_route -output_drc $out/5_eco_${round}_drc.rpt {*}$detailed_route_options
+    set drc $out/5_eco_${round}_drc.rpt
+    detailed_route -output_drc $drc {*}$detailed_route_options
+
+    # Nets that the router left with violations are routed again, twice at most
+    for {set retry 1} {$retry <= 2} {incr retry} {
+        set nets {}
+        set file [open $drc]
+        while {[gets $file line] >= 0} {
+            foreach {all name} [regexp -all -inline {net:(\S+)} $line] { dict set nets [string map {\\ {}} $name] 1 }
+        }
+        close $file
+        set nets [lmap name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set name
+        }]
+        if {![llength $nets]} break
+        eco_note "retry $retry: [llength $nets] nets with router violations routed anew"
+        global_route -start_incremental
+        foreach name $nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
+        detailed_route -output_drc $drc {*}$detailed_route_options
+    }
 }
 
 # The round's result at its corner, on the new wires
@@ -387,6 +443,11 @@ if {$round eq "clock" && $::env(ECO_HOLD_PORTS) ne ""} {
     foreach path [find_timing_paths -path_delay max -from [get_ports $::env(ECO_HOLD_PORTS)] -group_path_count 20000 \
             -endpoint_path_count 1] {
         set pin [get_property $path endpoint]
+        puts $file [format "%s %.2f" [get_full_name $pin] [get_property $pin slack_max]]
+    }
+    # Cell inputs on the way, for delays upstream of an endpoint without room
+    foreach pin [get_fanout -from [get_ports $::env(ECO_HOLD_PORTS)] -flat] {
+        if {[get_property $pin direction] ne "input" || [$block findITerm [string map {\\ {}} [get_full_name $pin]]] eq "NULL"} continue
         puts $file [format "%s %.2f" [get_full_name $pin] [get_property $pin slack_max]]
     }
     close $file

@@ -127,3 +127,75 @@ proc hold_clock_trunks {} {
 proc balance_slice_clocks {} {
     build_slice_clocks $::slice_taps
 }
+
+# The pin on the clock port's net that heads the register tree or the taps' tree
+proc spine_head {side} {
+    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+        set taps [expr {[[$iterm getInst] getName] eq "slice_clock_root"}]
+        if {$taps == ($side eq "taps")} { return [$iterm getInst] }
+    }
+    error "spine: no head of the $side tree on the clock port's net"
+}
+
+# Hold at FF on the extracted wires: the top's input budgets count from its registers
+# and its output budgets too, so hold into the slices and hold out of them move
+# opposite ways when the register tree comes in later or earlier than the taps' tree.
+# A delay buffer goes in front of the head of one tree while that raises the worst
+# hold; each is tried, timed and taken out again if it does not.
+proc spine_center_hold {steps} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(SPINE_DELAY_CELL)]
+    set added {}
+    for {set step 0} {$step < $steps} {incr step} {
+        set before [sta::worst_slack_cmd min]
+        set best {}
+        foreach side {registers taps} {
+            set head [spine_head $side]
+            set inst [spine_delay_before $head $master]
+            set after [sta::worst_slack_cmd min]
+            spine_delay_remove $inst
+            if {$after > $before + 0.5e-12 && (![llength $best] || $after > [lindex $best 1])} { set best [list $side $after] }
+        }
+        if {![llength $best]} break
+        lassign $best side after
+        set head [spine_head $side]
+        lassign [$head getLocation] x y
+        set dbu [$block getDbUnitsPerMicron]
+        lappend added [insert_buffer -buffer_cell $::env(SPINE_DELAY_CELL) -load_pins [get_pins [$head getName]/A] \
+            -location [list [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]] \
+            -buffer_name clock_center -net_name clock_center]
+        puts [format "spine: a delay before the %s tree, worst hold at FF %.1f ps to %.1f ps" $side [expr {$before * 1e12}] [expr {$after * 1e12}]]
+    }
+    return $added
+}
+
+proc spine_delay_before {head master} {
+    set block [ord::get_db_block]
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set count [llength [$block getInsts]]
+    set inst [odb::dbInst_create $block $master clock_trial_$count]
+    lassign [$head getLocation] x y
+    $inst setLocation [expr {$x - 2 * [$block getDbUnitsPerMicron]}] $y
+    $inst setPlacementStatus PLACED
+    set out [odb::dbNet_create $block clock_trial_net_$count]
+    $out setSigType CLOCK
+    $input disconnect
+    $input connect $out
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $out
+    global_connect
+    return $inst
+}
+
+proc spine_delay_remove {inst} {
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}

@@ -31,4 +31,8 @@ export ECO_HOLD_PORTS ?=
 export ECO_HOLD_PORT_MARGIN = 40
 export ECO_HOLD_PORT_CELLS = BUFx2_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 22 71 HB3xp67_ASAP7_75t_R 34 94 HB4xp67_ASAP7_75t_R 42 117
 export ECO_HOLD_SS_ROOM = 20
-export ECO_SETUP_ROOM = 3
+
+# The setup round turns a delay cell into the plain buffer where its endpoint keeps less
+# than 15 ps of setup at SS: the top reads some egress pins' setup 7 ps below the slice's
+# own figure.
+export ECO_SETUP_ROOM = 15

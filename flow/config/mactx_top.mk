@@ -53,3 +53,7 @@ export TOP_CLOCK_LEAD_PS = 40
 export ECO_PORT_BUFFERS = 0
 export ECO_HOLD_MARGIN = 0
 export ECO_HOLD_BLOCK_PINS = 0
+
+# Delay buffers that the ECO hold round may put before the head of the register tree or
+# of the taps' tree, to center hold into and out of the slices at FF
+export SPINE_CENTER_STEPS = 3
