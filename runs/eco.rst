@@ -80,3 +80,51 @@ the sign-off record).
 Not checked: the rounds' edits were not simulated apart from sign-off's own
 gate-level runs and the equivalence proof of the final netlist, both of which
 passed.
+
+Hold in hand at the egress inputs
+---------------------------------
+
+The top read hold on the slices' egress pins up to 34 ps below the slice's own
+figure at FF (see the top's clock record): the top's input budgets count from
+the top's registers, and their clock path shares nothing with the slices', so
+OCV counts on both whole paths. The top's sign-off run of commit d521788
+missed hold by 21.8 ps at FF on 691 egress pins. The slice now pays for it in
+its ECO rounds, where the placement is fixed and only the new cells move.
+
+The hold round gives every endpoint of an egress input with less than 40 ps of
+hold at FF the smallest delay cell that covers the shortfall, where the
+endpoint keeps 20 ps of setup at SS by the clock round's extracted timing. The
+first trial took each cell's delay from the kit's tables at a small load and
+missed setup at SS inside the slice by 8.3 ps: on the placed endpoints the
+cells cost more than twice their table delay at SS. Measured on the 2,898
+endpoints of that trial (hold gained at FF, setup lost at SS, median):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - table delay at FF / SS
+     - gained at FF
+     - lost at SS
+   * - BUFx2_ASAP7_75t_R
+     - 13 / 24 ps
+     - 16 ps
+     - 36 ps
+   * - HB2xp67_ASAP7_75t_R
+     - 18 / 36 ps
+     - 29 ps
+     - 64 ps
+   * - HB3xp67_ASAP7_75t_R
+     - 26 / 51 ps
+     - 39 ps
+     - 84 ps
+   * - HB4xp67_ASAP7_75t_R
+     - 34 / 67 ps
+     - 44 ps
+     - 105 ps
+
+The round now takes the tenth percentile of the gain and the ninetieth of the
+loss for each cell. A few cells still cost more where the legalizer put them
+away from their endpoint (15 of 2,795 stand over 10 um away), so a third round
+at SS turns a delay cell whose endpoint keeps less than ECO_SETUP_ROOM of setup
+into the plain buffer.

@@ -242,3 +242,50 @@ Kept from these trials: the nets from a port straight to a slice pin are left
 to themselves from placement on, not only from the clock tree on, so that
 ``egr_data[7754]`` and ``egr_data[7787]`` no longer get repair buffers in the
 channel 107 um north (``egr_data[7787]`` had missed setup at SS by 6.3 ps).
+
+Egress hold closed
+------------------
+
+Two changes closed the egress windows without moving either level's placement.
+The slice keeps 40 ps of hold at FF at its egress inputs in its ECO rounds
+(see the ECO record), which costs setup at SS that the slice's own budget of
+340 ps still covers. That alone left the top with the reverse problem: the
+rebuilt top's tree came in at FF with its registers 15 ps earlier against the
+slices than the tree of commit d521788 had, and with the new slice views the
+top missed hold by 7.6 ps at FF on 54 egress pins while hold out of the
+slices (``pcs_data``) kept +15.2 ps. The top's tree is balanced at SS, so its
+lead at FF follows from the mix of cells and wires in the two trees and moves
+from build to build.
+
+The top's ECO hold round now centers the two at FF on the extracted wires. It
+tries a delay buffer (``BUFx2_ASAP7_75t_SL``) before the head of the register
+tree and before the head of the taps' tree, keeps the one that raises the
+worst hold, and repeats while that helps (up to three)::
+
+    spine: a delay before the registers tree, worst hold at FF -7.6 ps to 0.5 ps
+
+Single-corner timing of the flow's extraction, before and after (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit d521788
+     - slice ECO only
+     - with the centering
+   * - egress hold at FF (top)
+     - -26.5
+     - -7.6
+     - +0.7
+   * - ``pcs_*`` hold at FF (top)
+     - +14.5
+     - +15.2
+     - +8.3
+   * - egress setup at SS (top)
+     - +49.8
+     - +31.5
+     - +16.9
+   * - ``pcs_*`` setup at SS (top)
+     - +4.9
+     - +20.1
+     - +26.1
