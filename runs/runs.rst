@@ -179,3 +179,23 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - not kept
      - top_clock.rst, signoff.rst
+   * - egress hold delays in the slice's ECO rounds (commit a0e7651)
+     - mactx_slice
+     - final database, routed, SIGNOFF PASS
+     - +7.5 (sign-off); +49.1 in the flow's own report
+     - 0 (sign-off)
+     - +5.3 at FF (sign-off); -66.0 in the flow's own report
+     - none
+     - 0 (router and sign-off)
+     - 31,991
+     - eco.rst, signoff.rst
+   * - register tree centered at FF in the top's ECO round (commit a0e7651)
+     - mactx_top
+     - final database, routed
+     - +13.6 (sign-off); +6.2 (flat timing); -26.0 in the flow's own report
+     - 0 (sign-off)
+     - +2.5 at FF (sign-off); +1.8 at FF (flat timing); -48.8 in the flow's own report
+     - none
+     - 0 (router)
+     - 489,299 with the slice macros
+     - top_clock.rst, signoff.rst

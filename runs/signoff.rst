@@ -5,6 +5,86 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Slice, commit a0e7651
+---------------------
+
+The whole run on the slice's layout with the egress hold delays of the ECO
+rounds (commits 224c219 to a0e7651), without ``--record``, CPUs 2 to 6, 70
+minutes::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 59 s
+    PASS  design       14 of 14 items passed, 60 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  structure    6 of 6 items passed, 94 s
+    PASS  bench        13 of 13 items passed, 199 s
+    PASS  coverage     3 of 3 items passed, 249 s
+    PASS  crossings    2 of 2 items passed, 279 s
+    PASS  equiv        6 of 6 items passed, 368 s
+    PASS  grid         7 of 7 items passed, 680 s
+    PASS  lvs          7 of 7 items passed, 772 s
+    PASS  placement    4 of 4 items passed, 1216 s
+    PASS  macros       11 of 11 items passed, 1408 s
+    PASS  gatesim      18 of 18 items passed, 1439 s
+    PASS  rtl          7 of 7 items passed, 1467 s
+    PASS  electrical   13 of 13 items passed, 1578 s
+    PASS  parasitics   3 of 3 items passed, 1587 s
+    PASS  slack        36 of 36 items passed, 1595 s
+    PASS  corners      11 of 11 items passed, 1595 s
+    PASS  power        4 of 4 items passed, 1602 s
+    PASS  ir           2 of 2 items passed, 2051 s
+    PASS  drc          3 of 3 items passed, 2896 s
+    PASS  mutants      2 of 2 items passed, 3097 s
+    PASS  exceptions   3 of 3 items passed, 3890 s
+    PASS  clocks       16 of 16 items passed, 3892 s
+    PASS  constrained  19 of 19 items passed, 3892 s
+    PASS  sdc          21 of 21 items passed, 3895 s
+    PASS  routing      6 of 6 items passed, 4388 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: setup_slack_ns=0.007508 hold_slack_ns=0.005304 power_mw=144.28 cell_area_um2=19102
+    SIGNOFF PASS mactx_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup at SS fell from +9.0 to +7.5 ps with the delays, and the drop stayed at
+0.31% (estimate). ``runs/signoff.csv`` keeps the figures of the recorded run
+below.
+
+Top, commit a0e7651
+-------------------
+
+The timing parts on the top routed on that slice's views, with its register
+tree centered at FF (``--only parasitics,corners,slack,electrical``, CPUs 7 to
+14, 7 minutes)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS: 3 pins over; worst rebuffer2001/A 1.972 ns (at most 0.32), rebuffer38711/A 0.3438 ns (at most 0.32)
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    FAIL  slack        36 of 37 items passed
+            fail pending/hold/*: nothing fails under the pending row mactx_top:slack:hold/*: remove the row
+    PASS  corners      11 of 11 items passed
+    figures: period_ns=0.7407 setup_slack_ns=0.013584 hold_slack_ns=0.002483
+
+Setup and hold pass in both modes at every corner; the hold row has left the
+pending list. An earlier build of this layout failed ``parasitics`` on the net
+of the centering buffer, which had been made with database calls under the
+same name as its cell; the buffer now comes from the buffer command. The
+slew miss at ``rebuffer2001/A`` is new in this build: timing repair left a
+910 um net along the west margin, where no rows stand.
+
+The mutants ran on the bench of commit bf1e9dd (``--only mutants``, CPUs 0 to
+3, 26 minutes on a shared machine)::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+
+Not run on this layout: routing, LVS, DRC, power and the drop, ``rtl``,
+gate-level runs and the timing audit.
+
 Slice, commit 82adf25
 ---------------------
 

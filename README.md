@@ -10,14 +10,16 @@ gates. It is built on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C).
 **Status: the slice is signed off; the top is not.** Both levels are
 synthesized, placed, clock-tree built, routed with no router violation and
 written to GDS at full size. The slice's whole sign-off run ends in
-**SIGNOFF PASS** (28 checks; setup +9.0 ps at SS, hold +5.3 ps at FF). The top
-is routed on the slice's views and meets setup in sign-off and in flat timing
-across the hierarchy, but misses hold on egress pins into the slices (up to
-21.8 ps at FF in sign-off), the clock insertion through the hierarchy by 9 ps, the port buffers that
-sign-off asks for on 18,400 ports, and the clock trunk rule on 22 short wire
-pieces; its power and drop checks stop on the locked limits (see below). The
-figures below come from local runs of commit `d521788` on 8 threads, except where a row names another run (records in
-[runs/](runs/)). Figures that rest on the typical-only SRAM views are estimates.
+**SIGNOFF PASS**. The top is routed on the slice's views and meets setup and
+hold at every corner in sign-off's timing checks and in flat timing across the
+hierarchy, with skew and insertion inside their limits. It still misses the
+port buffers that sign-off asks for on 18,400 ports, the slew limit at 3 pins,
+the clock trunk rule on 16 short wire pieces and the mutant score of its bench,
+and its power and drop checks stop on the locked limits (see below). The
+top's whole sign-off run has not been made. The figures below come from local
+runs of commit `a0e7651` on 8 threads, except where a row names another run
+(records in [runs/](runs/)). Figures that rest on the typical-only SRAM views
+are estimates.
 
 **RTL freeze** was declared at commit `de03a47`. One RTL change came after it,
 at commit `82adf25`, for a failing check: the top's gate-level runs in sign-off
@@ -32,53 +34,55 @@ change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +9.0 ps, hold +5.3 ps); top: setup met in sign-off at every corner and in flat timing (+13.2 ps), hold -21.8 ps at FF, -19.4 ps at SS and -15.4 ps at TT on egress pins (open) | sign-off `slack` of each level, flat timing |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.6 ps and hold +2.5 ps at every corner in sign-off's timing checks, setup +6.2 ps and hold +1.8 ps in flat timing | sign-off `slack` of each level, flat timing |
 | cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
-| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,473 synthesized | synthesis |
-| SLVT share | at most 25% of cells | final netlists: slice 22.0%, top 17.5% (synthesized: 5.5%, 2.9%) | SLVT check |
+| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,720 synthesized | synthesis |
+| SLVT share | at most 25% of cells | final netlists: slice 21.5%, top 18.4% (synthesized: 5.5%, 2.9%) | SLVT check |
 | latency | at most 16 cycles | 16 (slice and top benches) | bench `latency`, top `workload` |
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
 | routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
-| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 22 short pieces on seven register tree nets (open) | rules check |
+| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 16 short pieces on five trunk nets (open) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | skew 107.8 ps at SS, 85.1 ps at FF; insertion 659.2 ps at SS (open) | flat timing |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 106.6 ps at SS, 78.0 ps at FF; insertion 644.9 ps at SS | flat timing |
 | IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
 | idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
-| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: 70% (21 of 30, open), control logic passes | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: 80% (24 of 30, open), control logic passes | sign-off `mutants` |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
 runs, [runs/top_clock.rst](runs/top_clock.rst) the top's clock and egress
 trials). The open items, all at the top:
 
-- Hold on the egress pins into the slices. The top's input budgets count from
-  the top's registers, whose tree shares no trunk with the slices' taps, and the
-  top reads each egress pin's hold 36 to 45 ps below the slice's own figure at
-  SS. The windows are wide enough (97 ps or more at SS); their place in the
-  cycle is off. Two fixes were tried and taken back: more hold in hand at the
-  slice's egress inputs (the slice then missed setup by 38 ps) and port buffers
-  in rows beside the slices (global routing overflowed).
 - Port buffers and slew: sign-off's electrical check asks for a buffer between
   each port and the logic, and 18,400 top ports run straight to slice pins,
-  since the margins beside the slices have no rows; slew is over 320 ps at 8
-  pins (worst 409 ps at a repair buffer's input).
-- Clock insertion through the hierarchy, 659.2 ps against 650.
-- 22 short pieces of the register tree's trunk nets off M6-M7, beside buffer
-  pins; a rerouting step for them in the ECO round is not written.
-- The top bench's mutant score is under the bar.
+  since the margins beside the slices have no rows. Slew is over 320 ps at 3
+  pins, worst at the end of a 910 um net that timing repair left along the
+  west margin.
+- 16 short pieces of clock trunk nets off M6-M7, beside buffer pins; a
+  rerouting step for them in the ECO round is not written.
+- The top bench catches 24 of 30 mutants. Of the six survivors, three change
+  no output, and the other three can't be reached through the top's ports
+  within a bench's run (see the pending list).
+- Placement timing at the top, -37.6 ps with ideal clocks against -37 ps; the
+  routed top meets setup.
 - Power and drop at the top: the locked limits give the memories' power
   (`macro_mw`) for the top, whose memories all stand inside the hardened
-  slices, and sign-off's power check stops with an error on it. That item stays
-  open for the limits; the top's drop check takes its currents from the power
-  check and was not run.
-- The top's whole sign-off run: it takes over two hours and was not made in
-  this session. Its checks ran in parts with `--only`; two parts run side by
-  side were stopped by the out-of-memory killer. Not run on the present top
-  layout: routing, LVS, DRC, power, the drop and `rtl`; the timing audit
-  (clocks, constraints, exceptions) had not finished after 86 minutes and was
-  stopped. See the run record.
+  slices, and sign-off's power check stopped with an error on it in the last
+  run of that check. That item stays open for the limits; the top's drop check
+  takes its currents from the power check and was not run.
+- The top's whole sign-off run: it takes over two hours and was not made.
+  Sign-off's timing, parasitics and electrical checks ran on the present top
+  layout with `--only`; the functional checks ran on the present RTL and bench.
+  Not run on the present top layout: routing, LVS, DRC, power, the drop, `rtl`
+  and the timing audit (clocks, constraints, exceptions), which had not
+  finished after 86 minutes on an earlier layout.
+
+The egress hold at the top, open until this layout, was closed by hold kept at
+the slice's egress inputs in its ECO rounds and by centering the top's
+register tree against the slices' taps at FF in the top's ECO round (see the
+ECO and top clock records).
 
 ## Layout of the repository
 
