@@ -82,8 +82,14 @@ The mutants ran on the bench of commit bf1e9dd (``--only mutants``, CPUs 0 to
     OPEN  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught
 
-Not run on this layout: routing, LVS, DRC, power and the drop, ``rtl``,
-gate-level runs and the timing audit.
+The power check (``--only power``, CPUs 0 to 6, 8 minutes) still stops on the
+locked limits::
+
+    OPEN  power        0 of 1 items passed
+            error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+
+Not run on this layout: routing, LVS, DRC, the drop, ``rtl``, gate-level runs
+and the timing audit.
 
 Slice, commit 82adf25
 ---------------------

@@ -69,14 +69,14 @@ trials). The open items, all at the top:
   routed top meets setup.
 - Power and drop at the top: the locked limits give the memories' power
   (`macro_mw`) for the top, whose memories all stand inside the hardened
-  slices, and sign-off's power check stopped with an error on it in the last
-  run of that check. That item stays open for the limits; the top's drop check
+  slices, and sign-off's power check stops with an error on it (run again on
+  the present layout). That item stays open for the limits; the top's drop check
   takes its currents from the power check and was not run.
 - The top's whole sign-off run: it takes over two hours and was not made.
   Sign-off's timing, parasitics and electrical checks ran on the present top
   layout with `--only`; the functional checks ran on the present RTL and bench.
-  Not run on the present top layout: routing, LVS, DRC, power, the drop, `rtl`
-  and the timing audit (clocks, constraints, exceptions), which had not
+  Not run on the present top layout: routing, LVS, DRC, the drop, `rtl`, the
+  gate-level runs and the timing audit (clocks, constraints, exceptions), which had not
   finished after 86 minutes on an earlier layout.
 
 The egress hold at the top, open until this layout, was closed by hold kept at
