@@ -191,13 +191,20 @@ $(LEVEL_DIR)/6_final.png: $(LEVEL_DIR)/6_final.odb flow/image.tcl
 endif
 
 # Sign-off of every level from its final database, with the project's own checks, one
-# whole run at a time
+# whole run at a time. A whole run of the top was stopped by the kernel for memory on a
+# 47 GB machine (its own process reached 38.8 GB beside the mutants' 29 GB), so the top
+# is run in groups of checks, one group at a time (listed in signoff/pending).
+TOP_SIGNOFF_GROUPS = lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid \
+    bench,coverage,gatesim,rtl mutants parasitics,corners,slack,electrical clocks,sdc,constrained,exceptions \
+    routing,lvs,macros drc power,ir levels,goals,faults,record
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice
 	signoff run signoff/mactx_slice.toml --out $(BUILD)/signoff/mactx_slice
 	$(MAKE) check-rules LEVEL=mactx_slice
 	$(MAKE) final-top
-	signoff run signoff/mactx_top.toml --out $(BUILD)/signoff/mactx_top
+	status=0; for group in $(TOP_SIGNOFF_GROUPS); do \
+	    signoff run signoff/mactx_top.toml --only $$group --out $(BUILD)/signoff/mactx_top_$${group%%,*} || status=1; \
+	done; exit $$status
 	$(MAKE) check-rules LEVEL=mactx_top
 	$(MAKE) check-flat LEVEL=mactx_top
