@@ -199,3 +199,13 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,299 with the slice macros
      - top_clock.rst, signoff.rst
+   * - port buffers level with their pins in 10 um margins (trial on commit 46a5127, not kept)
+     - mactx_top
+     - detailed placement
+     - -118.5
+     - -15.2
+     - +21.2
+     - estimate: 115% at the tightest area, 1% of the die over 100%
+     - not routed
+     - not kept
+     - port_buffers.rst

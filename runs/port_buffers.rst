@@ -1,0 +1,107 @@
+Port buffers and long nets at the top: two trials
+=================================================
+
+Sign-off's electrical check wants a buffer at every top port, and the 18,400
+egress and PCS ports run straight to slice pins with none. It also finds slew
+over 320 ps at three pins of the routed top. We tried one step on each in a
+separate work tree on the flow of commit ``46a5127``, on 6 threads (placement
+gave the same figures on 6 threads as on 8). Neither change is in the
+flow yet, and both results are from the trials' own reports.
+
+Port buffers level with their pins
+----------------------------------
+
+The margins beside the slices were widened from 5 to 10 um (``SIDE_MARGIN``)
+and given rows up to 2.16 um from each slice, just outside the slice grid's
+halo. Placement blockages kept every other cell out of them during global
+placement, and the buffers that the port buffering step puts on the straight
+port nets were then kept, each moved into the margin at the height of its two
+pins and held in an exclusive region with the other port buffers. The nets on
+both sides of each buffer were left to themselves, as the straight nets are
+now.
+
+The earlier trial of port buffers in the margins (see the top's clock trials)
+let global placement put the buffers anywhere in the region, and global
+routing overflowed, up to 535% in the channel between ``u_slice0`` and
+``u_slice1``. With each buffer level with its pins, the router's estimate at
+placement is no worse than that of the present flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at placement
+     - present flow (commit a0e7651)
+     - port buffers in the margins (trial)
+   * - port buffers between a port and a slice pin
+     - none (18,400 taken out)
+     - 18,448 kept (found by the same test)
+   * - tightest area in the router's estimate
+     - 133%
+     - 115%
+   * - share of the die over 100%
+     - 0%
+     - 1%
+   * - tracks demanded over 115%
+     - 853
+     - 282
+   * - WNS, ideal clocks
+     - -37.6 ps
+     - -118.5 ps
+   * - TNS, ideal clocks
+     - -0.09 ns
+     - -15.2 ns
+   * - worst egress input, ideal clocks
+     - +99.0 ps
+     - +78.2 ps
+   * - worst PCS output, ideal clocks
+     - +147.7 ps
+     - +123.2 ps
+
+The buffers cost the port paths about 20 to 25 ps at placement. The routed top
+keeps +13.6 ps of setup in sign-off on its egress paths, so a buffer of the
+present size (BUFx2) would likely leave the routed egress paths short, and a
+stronger one is needed. The placed WNS moved to the control links into the
+lower slices: ``g_link[5].g_stage[2].u_stage.down_valid_out`` into
+``u_slice5/ctl_valid`` has four more repair buffers before its first slice
+crossing than in the present flow and misses by 118.5 ps, where it met by 3.6
+ps. Its repair buffers run east along the channel to x = 362 um, beside the
+die's east edge, and south from there, where those of the present flow turn
+south at x = 272 um, over the slice pin. Two more placements narrowed it down.
+The present flow on 6 threads gave -37.6 ps exactly as on 8, and the present
+flow with only the wider margins (their rows cut back to under 1 um, no port
+buffers) gave -156.8 ps, so the loss comes with the wider outline and not with the buffers.
+Spreading the link stages' lanes over the slices' width instead of the core's
+(a third placement, with the port buffers) left -141.2 ps, with the same
+detour east, so the lanes are not the cause either. The trial went no further
+than placement.
+
+Repeaters on long nets
+----------------------
+
+The three slew misses are on nets over the slices, where the top routes on
+M7 alone and has no rows: 1,972 ps at ``rebuffer2001/A`` at the end of a 910
+um net, and 344 ps and 328 ps on two nets of 186 um and 181 um. A trial ECO
+step in the setup round put repeaters (BUFx16f) on such nets in the channels'
+rows. Two findings came out of it:
+
+- The router's own extraction read 227 ps and 211 ps at the last two pins,
+  where sign-off read 344 ps and 328 ps, so the ECO step did not see them. The
+  two extractions give the first of these nets (``net12111``) nearly the same
+  total resistance (3,355 and 3,368 ohm) and capacitance (51.3 and 54.3 fF),
+  and the same timer reading sign-off's SPEF gives 344 ps, so the difference
+  lies in how the extracted network is laid out, which we have not found.
+  Setting the cuts' resistance as sign-off does (17.2 ohm for V1 to V3, 11.8
+  for V4 and V5, 8.2 for V6 and V7) changed nothing in the flow's extraction.
+  At 1,960 ps the long net was seen in both.
+- The channels' rows repeat every 182.8 um and span 7 um, so from the edge
+  of one channel to the edge of the next is 175.7 um, and a hop over a slice
+  can't be shorter. With hops of at most 178 um and two repeaters in each
+  channel, one at each edge, the long net got a chain of nine. The same step
+  on every load over 178 um from its driver, whatever its slew, added 4,663
+  repeaters and took the round's worst setup from +16.9 to -20.5 ps, so the
+  step has to pick its nets by slew.
+
+A repeater step therefore needs the slews read as sign-off reads them, or a
+limit in the flow's reading low enough to take in the nets that sign-off reads
+about 1.5 times higher (200 ps would take in both). That is the next trial.
+The trial edits were not committed.
