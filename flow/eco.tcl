@@ -14,7 +14,8 @@
 #     slack leaves room for it, or else at the nearest cell input upstream on the path
 #     whose setup does.
 #   ECO_ROUND=setup, at SS: a delay cell of the hold round whose endpoint has under
-#     ECO_SETUP_ROOM of setup becomes the plain buffer.
+#     ECO_SETUP_ROOM of setup becomes the plain buffer, and where ECO_SLEW_LIMIT is set,
+#     long nets with more slew get repeaters in the rows on their way.
 #
 # Every edit is written to LEVEL_DIR/5_eco_ROUND.txt.
 
@@ -375,6 +376,94 @@ if {$round eq "clock"} {
         incr swapped
     }
     eco_note "delay cells swapped: $swapped"
+
+    # Long nets
+    # Timing repair can leave a buffer far from its load across a slice, where the top
+    # has no rows, so repeaters go in the rows of the channels on the way. Each long net's
+    # input pins whose slew at SS is over ECO_SLEW_LIMIT get a chain with hops of at most
+    # ECO_SLEW_STEP, from the load back to the driver. A hop shorter than the channels'
+    # pitch puts two repeaters in a channel, one at each edge.
+    set rows {}
+    foreach row [expr {$::env(ECO_SLEW_LIMIT) ne "" ? [$block getRows] : {}}] {
+        set box [$row getBBox]
+        lappend rows [list [$box xMin] [$box xMax] [$box yMin]]
+    }
+    proc eco_row_point {x y} {
+        set best {}
+        foreach row $::rows {
+            lassign $row x0 x1 y0
+            set px [expr {min(max($x, $x0), $x1)}]
+            set distance [expr {abs($px - $x) + abs($y0 - $y)}]
+            if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $y0] }
+        }
+        lrange $best 1 2
+    }
+    set step [expr {$::env(ECO_SLEW_STEP) * $dbu}]
+    set long {}
+    foreach net [expr {$::env(ECO_SLEW_LIMIT) ne "" ? [$block getNets] : {}}] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [string match clknet* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        lassign [eco_xy $driver] dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            lassign [eco_xy $iterm] sx sy
+            if {abs($sx - $dx) + abs($sy - $dy) < $::env(ECO_SLEW_STEP)} continue
+            set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            set slew [get_property [get_pins [eco_escape $name]] slew_max]
+            if {$slew > $::env(ECO_SLEW_LIMIT)} { lappend long [list $net $driver $iterm $slew] }
+        }
+    }
+    set repeaters 0
+    foreach entry $long {
+        lassign $entry net driver iterm slew
+        lassign [eco_xy $driver] dx dy
+        lassign [eco_xy $iterm] sx sy
+        set dx [expr {$dx * $dbu}]
+        set dy [expr {$dy * $dbu}]
+        set sx [expr {$sx * $dbu}]
+        set sy [expr {$sy * $dbu}]
+        set length [expr {abs($sx - $dx) + abs($sy - $dy)}]
+
+        # Row points along the way, every 10 um, then the farthest one within a step of
+        # the last repeater, from the load back to the driver
+        set points {}
+        set samples [expr {int($length / (10.0 * $dbu))}]
+        for {set k 1} {$k < $samples} {incr k} {
+            set fraction [expr {double($k) / $samples}]
+            set point [eco_row_point [expr {$sx + ($dx - $sx) * $fraction}] [expr {$sy + ($dy - $sy) * $fraction}]]
+            if {$point ni $points} { lappend points $point }
+        }
+        set sink [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set load $sink
+        set last [list $sx $sy]
+        set chain {}
+        while {abs([lindex $last 0] - $dx) + abs([lindex $last 1] - $dy) > $step} {
+            set reach {}
+            foreach point $points {
+                lassign $point px py
+                set from_last [expr {abs($px - [lindex $last 0]) + abs($py - [lindex $last 1])}]
+                set to_driver [expr {abs($px - $dx) + abs($py - $dy)}]
+                if {$to_driver > abs([lindex $last 0] - $dx) + abs([lindex $last 1] - $dy) - $dbu} continue
+                if {$from_last <= $step && (![llength $reach] || $to_driver < [lindex $reach 0])} { set reach [list $to_driver $point] }
+            }
+            if {![llength $reach]} break
+            set point [lindex $reach 1]
+            lassign $point px py
+            $net setDoNotTouch 0
+            set inst [eco_inst [insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins [eco_escape $load]] \
+                -location [list [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]] -buffer_name eco_slew -net_name eco_slew]]
+            eco_buffer_nets $inst
+            lappend chain [format "%s (%.1f %.1f)" [$inst getName] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
+            set load [$inst getName]/A
+            set last $point
+            set net [[$inst findITerm A] getNet]
+            incr repeaters
+        }
+        eco_note [format "%s slew %.1f ps, %.0f um from %s: %s" $sink $slew [expr {$length / $dbu}] \
+            [[$driver getInst] getName] [expr {[llength $chain] ? [join $chain {, }] : "no row on the way, left"}]]
+    }
+    if {$::env(ECO_SLEW_LIMIT) ne ""} { eco_note "repeaters added: $repeaters" }
 } else {
     error "ECO_ROUND must be clock, hold or setup, not $round"
 }

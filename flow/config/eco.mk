@@ -36,3 +36,16 @@ export ECO_HOLD_SS_ROOM = 20
 # than 15 ps of setup at SS: the top reads some egress pins' setup 7 ps below the slice's
 # own figure.
 export ECO_SETUP_ROOM = 15
+
+# At the top, the setup round also puts repeaters (BUFx16f) on nets whose load stands
+# over 178 um from its driver and whose slew at SS is over 200 ps in the flow's own
+# extraction, which read 227 ps where sign-off read 344. They stand in the channels'
+# rows. The top routes over a slice on M7 alone, and the channels repeat every 182.8 um,
+# so a chain puts a repeater at each edge of a channel and a hop over a slice is at least
+# 175.7 um. The slice's own repairs meet the limit, and its rows are everywhere.
+ifeq ($(LEVEL),mactx_top)
+export ECO_SLEW_LIMIT = 200
+endif
+export ECO_SLEW_LIMIT ?=
+export ECO_SLEW_STEP = 178
+export ECO_SLEW_BUFFER = BUFx16f_ASAP7_75t_R
