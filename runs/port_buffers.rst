@@ -1,12 +1,12 @@
-Port buffers and long nets at the top: two trials
-=================================================
+Port buffers and long nets at the top
+=====================================
 
 Sign-off's electrical check wants a buffer at every top port, and the 18,400
 egress and PCS ports run straight to slice pins with none. It also finds slew
 over 320 ps at three pins of the routed top. We tried one step on each in a
 separate work tree on the flow of commit ``46a5127``, on 6 threads (placement
-gave the same figures on 6 threads as on 8). Neither change is in the
-flow yet, and both results are from the trials' own reports.
+gave the same figures on 6 threads as on 8). The port buffers are not in the
+flow; the repeaters are.
 
 Port buffers level with their pins
 ----------------------------------
@@ -80,28 +80,60 @@ Repeaters on long nets
 
 The three slew misses are on nets over the slices, where the top routes on
 M7 alone and has no rows: 1,972 ps at ``rebuffer2001/A`` at the end of a 910
-um net, and 344 ps and 328 ps on two nets of 186 um and 181 um. A trial ECO
-step in the setup round put repeaters (BUFx16f) on such nets in the channels'
-rows. Two findings came out of it:
+um net, and 344 ps and 328 ps on two nets of 186 um and 181 um. The ECO setup
+round now puts repeaters (BUFx16f) on such nets in the channels' rows. Three
+findings shaped it:
 
 - The router's own extraction read 227 ps and 211 ps at the last two pins,
-  where sign-off read 344 ps and 328 ps, so the ECO step did not see them. The
-  two extractions give the first of these nets (``net12111``) nearly the same
-  total resistance (3,355 and 3,368 ohm) and capacitance (51.3 and 54.3 fF),
-  and the same timer reading sign-off's SPEF gives 344 ps, so the difference
-  lies in how the extracted network is laid out, which we have not found.
-  Setting the cuts' resistance as sign-off does (17.2 ohm for V1 to V3, 11.8
-  for V4 and V5, 8.2 for V6 and V7) changed nothing in the flow's extraction.
-  At 1,960 ps the long net was seen in both.
+  where sign-off read 344 ps and 328 ps. The two extractions give the first of
+  these nets (``net12111``) nearly the same total resistance (3,355 and 3,368
+  ohm) and capacitance (51.3 and 54.3 fF), and the same timer reading
+  sign-off's SPEF gives 344 ps, so the difference lies in the extracted
+  networks, which we have not looked into further. Setting the cuts'
+  resistance as sign-off does (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2
+  for V6 and V7) changed nothing in the flow's extraction. The step therefore
+  takes nets at 200 ps in the flow's reading.
 - The channels' rows repeat every 182.8 um and span 7 um, so from the edge
   of one channel to the edge of the next is 175.7 um, and a hop over a slice
-  can't be shorter. With hops of at most 178 um and two repeaters in each
-  channel, one at each edge, the long net got a chain of nine. The same step
-  on every load over 178 um from its driver, whatever its slew, added 4,663
-  repeaters and took the round's worst setup from +16.9 to -20.5 ps, so the
-  step has to pick its nets by slew.
+  can't be shorter. With hops of at most 178 um and a repeater at each edge of
+  a channel, the long net gets a chain of nine.
+- Taken on every load over 178 um from its driver, whatever its slew, the
+  step added 4,663 repeaters and took the round's worst setup from +16.9 to
+  -20.5 ps, so it picks its nets by slew.
 
-A repeater step therefore needs the slews read as sign-off reads them, or a
-limit in the flow's reading low enough to take in the nets that sign-off reads
-about 1.5 times higher (200 ps would take in both). That is the next trial.
-The trial edits were not committed.
+On the ECO hold round's database of commit a0e7651, the step added 87
+repeaters on 49 of the 53 nets that it took (the other four had no row on
+the way) and routed 136 nets with no violation. Sign-off's parts on
+the result (``--only parasitics,slack,electrical``, CPUs 0 to 5)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   8 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst eco_slew87637/A 0.3329 ns (at most 0.32)
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    PASS  slack        36 of 36 items passed
+    figures: period_ns=0.7407 setup_slack_ns=0.013584 hold_slack_ns=0.002484
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off at SS
+     - layout of commit a0e7651
+     - with the repeaters (trial)
+   * - pins over 320 ps
+     - 3
+     - 1
+   * - worst slew
+     - 1,972 ps
+     - 333 ps
+   * - setup, every corner
+     - +13.6 ps
+     - +13.6 ps
+   * - hold, every corner
+     - +2.5 ps
+     - +2.5 ps
+
+The pin left over is the second repeater on ``net12111``'s chain, at the end
+of a 177.6 um hop over a slice, so a hop of a whole slice on M7 stands at the
+slew limit at SS. The step is in the flow from commit ``2a44574``; the top has
+not been rebuilt with it, and the other sign-off figures of the top come from
+the layout of commit a0e7651.

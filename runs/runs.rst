@@ -209,3 +209,13 @@ the 1.4 late derate and are estimates.
      - not routed
      - not kept
      - port_buffers.rst
+   * - repeaters on long nets in the top's ECO setup round (trial on the layout of commit a0e7651)
+     - mactx_top
+     - final database, routed
+     - +13.6 (sign-off)
+     - 0 (sign-off)
+     - +2.5 at FF (sign-off)
+     - none
+     - 0 (router)
+     - 489,326 with the slice macros
+     - port_buffers.rst
