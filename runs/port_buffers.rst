@@ -131,8 +131,20 @@ the result (``--only parasitics,slack,electrical``, CPUs 0 to 5)::
    * - hold, every corner
      - +2.5 ps
      - +2.5 ps
+   * - flat timing, setup at SS
+     - +6.2 ps
+     - +3.3 ps
+   * - flat timing, hold at FF
+     - +1.8 ps
+     - +2.0 ps
+   * - trunk rule pieces, padding, M7 tracks
+     - 16, 0, 0
+     - 16, 0, 0
 
-The pin left over is the second repeater on ``net12111``'s chain, at the end
+Flat timing lost 2.9 ps of setup on the egress paths into ``u_slice6``,
+since the register from which the top's port budgets count came in 2.9 ps
+later (634.4 ps to 637.3 ps at SS), although no clock net was edited; we have
+not traced why. The pin left over is the second repeater on ``net12111``'s chain, at the end
 of a 177.6 um hop over a slice, so a hop of a whole slice on M7 stands at the
 slew limit at SS. The step is in the flow from commit ``2a44574``; the top has
 not been rebuilt with it, and the other sign-off figures of the top come from
