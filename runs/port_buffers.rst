@@ -72,7 +72,9 @@ flow with only the wider margins (their rows cut back to under 1 um, no port
 buffers) gave -156.8 ps, so the loss comes with the wider outline and not with the buffers.
 Spreading the link stages' lanes over the slices' width instead of the core's
 (a third placement, with the port buffers) left -141.2 ps, with the same
-detour east, so the lanes are not the cause either. The trial went no further
+detour east, so the lanes are not the cause either, and so did the present
+flow with the wider margins and the strip's utilization lowered to keep the
+die's height (-166.1 ps), so the strip's height is not the cause. The trial went no further
 than placement.
 
 Repeaters on long nets
