@@ -146,7 +146,11 @@ the result (``--only parasitics,slack,electrical``, CPUs 0 to 5)::
 Flat timing lost 2.9 ps of setup on the egress paths into ``u_slice6``,
 since the register from which the top's port budgets count came in 2.9 ps
 later (634.4 ps to 637.3 ps at SS), although no clock net was edited; we have
-not traced why. The pin left over is the second repeater on ``net12111``'s chain, at the end
+not traced why. The checks that CI makes on a routed top pass on the trial too: the router's
+results (no wiring fault, antenna or DRC violation, and its two-corner slack
+figures as listed), sign-off's placement, macros and grid checks, the rules
+check, flat timing and the equivalence of the final netlist with the RTL. The
+pin left over is the second repeater on ``net12111``'s chain, at the end
 of a 177.6 um hop over a slice, so a hop of a whole slice on M7 stands at the
 slew limit at SS. The step is in the flow from commit ``2a44574``; the top has
 not been rebuilt with it, and the other sign-off figures of the top come from
