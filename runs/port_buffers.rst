@@ -66,16 +66,36 @@ lower slices: ``g_link[5].g_stage[2].u_stage.down_valid_out`` into
 crossing than in the present flow and misses by 118.5 ps, where it met by 3.6
 ps. Its repair buffers run east along the channel to x = 362 um, beside the
 die's east edge, and south from there, where those of the present flow turn
-south at x = 272 um, over the slice pin. Two more placements narrowed it down.
-The present flow on 6 threads gave -37.6 ps exactly as on 8, and the present
-flow with only the wider margins (their rows cut back to under 1 um, no port
-buffers) gave -156.8 ps, so the loss comes with the wider outline and not with the buffers.
-Spreading the link stages' lanes over the slices' width instead of the core's
-(a third placement, with the port buffers) left -141.2 ps, with the same
-detour east, so the lanes are not the cause either, and so did the present
-flow with the wider margins and the strip's utilization lowered to keep the
-die's height (-166.1 ps), so the strip's height is not the cause. The trial went no further
-than placement.
+south at x = 272 um, over the slice pin. More placements of the present flow
+(no port buffers) narrowed it down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - margins beside the slices
+     - placed WNS
+   * - 5 um, no rows (present flow, 6 threads as on 8)
+     - -37.6 ps
+   * - 6 um, no rows
+     - -47.4 ps
+   * - 7.5 um, no rows
+     - -7.1 ps
+   * - 10 um, no rows
+     - -7.5 ps
+   * - 10 um, rows 0.8 um wide
+     - -156.8 ps
+   * - 10 um, rows 0.8 um wide, the strip's height kept
+     - -166.1 ps
+
+Placement is sensitive to the outline (-7.1 to -47.4 ps without rows), but
+every run with rows in the margins lost over 120 ps. The loss stayed with the
+port buffers when the link stages' lanes were spread over the
+slices' width instead of the core's (-141.2 ps), and when the port buffers
+were legalized and fixed and the margins then closed to every later cell by
+placement blockages (-122.0 ps; that placement also failed its final check,
+since the taps in the margins lie under the blockages). The next trial is port buffers
+without margin rows during placement and repair, for example on rows that the
+flow creates for them afterwards. The trial went no further than placement.
 
 Repeaters on long nets
 ----------------------
