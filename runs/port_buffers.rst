@@ -93,9 +93,12 @@ port buffers when the link stages' lanes were spread over the
 slices' width instead of the core's (-141.2 ps), and when the port buffers
 were legalized and fixed and the margins then closed to every later cell by
 placement blockages (-122.0 ps; that placement also failed its final check,
-since the taps in the margins lie under the blockages). The next trial is port buffers
-without margin rows during placement and repair, for example on rows that the
-flow creates for them afterwards. The trial went no further than placement.
+since the taps in the margins lie under the blockages). Taking the margins' rows out before global placement and putting them back
+only to legalize the port buffers, which stood fixed in the margins through the
+repairs, gave -100.2 ps (TNS -1.02 ns against -15.2 ns), with the same detour
+east on ``u_slice5/ctl_valid``. So the rows are not the whole cause either, and
+the next step is to find why the repair buffers of that link are legalized at
+the channel's east end. The trial went no further than placement.
 
 Repeaters on long nets
 ----------------------
