@@ -193,10 +193,11 @@ endif
 # Sign-off of every level from its final database, with the project's own checks, one
 # whole run at a time. A whole run of the top was stopped by the kernel for memory on a
 # 47 GB machine (its own process reached 38.8 GB beside the mutants' 29 GB), so the top
-# is run in groups of checks, one group at a time (listed in signoff/pending).
+# is run in groups of checks, one group at a time (listed in signoff/pending). The goals
+# go with the bench, whose figures they bound.
 TOP_SIGNOFF_GROUPS = lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid \
-    bench,coverage,gatesim,rtl mutants parasitics,corners,slack,electrical clocks,sdc,constrained,exceptions \
-    routing,lvs,macros drc power,ir levels,goals,faults,record
+    bench,coverage,gatesim,rtl,goals mutants parasitics,corners,slack,electrical clocks,sdc,constrained,exceptions \
+    routing,lvs,macros drc power,ir levels,faults,record
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice

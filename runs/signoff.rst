@@ -5,6 +5,50 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Top, layout of commit a0e7651, in groups of checks
+---------------------------------------------------
+
+Two whole runs of the top were stopped by the kernel's out-of-memory kill on
+this 47 GB machine. At ``-j 8`` the command's own process was killed at 17.2 GB
+while three synthesis processes held 25 GB. At ``-j 2`` it grew to 38.8 GB and
+was killed beside the mutants' two synthesis processes (29 GB). Before that,
+the two runs had passed lock, size, structure, design, crossings, equiv,
+placement, grid, bench, parasitics, slack and corners, and left electrical open
+as in the runs below. The top is now run in groups of checks, one group at a
+time (``make signoff``), and that is listed as a tool item in the pending list.
+The mutants and power results below stand for this layout, since neither the
+RTL nor the bench nor the layout changed since those runs.
+
+The groups on this layout, CPUs 7 to 14 with ``-j 4``::
+
+    routing,lvs,macros (27 minutes)
+    PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    coverage,gatesim,rtl (22 minutes)
+    PASS  gatesim      16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    clocks,sdc,constrained,exceptions: stopped after 130 minutes, not finished
+    levels,goals,faults
+    PASS  levels       1 of 1 items passed
+    ERROR goals        0 of 2 items passed
+            error bench_min_line_rate_pct: this run measured no figure bench_min_line_rate_pct; it has none
+    N/A   faults       no [[fault]] is listed for this run
+
+The goals bound the bench's figures and need the bench in the same run, so
+they now go with the bench group. Run so (``--only bench,goals``, 3 minutes),
+both passed: line rate 100% and latency 16 cycles. The timing audit was still
+writing its facts for the functional and shift modes at SS when it was
+stopped, as on the earlier routed top.
+
+DRC was stopped after 35 minutes. The check reads 1,088 windows of 10 um, a
+fifth of the die, and had finished 35, so the whole would have taken over
+10 hours. Those 35 windows held the kinds of markers that the slice's passing
+run also has (V2, V4 and V5 AUX.2, LIG.S.4-5, GATE.S.1, M4.S.5 and M5.S.5) and
+20,193 of V7.M8.AUX.2, above the slice's layers, which was not judged. It is
+listed in the pending list as not run.
+
 Slice, commit a0e7651
 ---------------------
 

@@ -12,14 +12,21 @@ synthesized, placed, clock-tree built, routed with no router violation and
 written to GDS at full size. The slice's whole sign-off run ends in
 **SIGNOFF PASS**. The top is routed on the slice's views and meets setup and
 hold at every corner in sign-off's timing checks and in flat timing across the
-hierarchy, with skew and insertion inside their limits. It still misses the
-port buffers that sign-off asks for on 18,400 ports, the slew limit at 3 pins,
-the clock trunk rule on 16 short wire pieces and the mutant score of its bench,
-and its power and drop checks stop on the locked limits (see below). The
-top's whole sign-off run has not been made. The figures below come from local
-runs of commit `a0e7651` on 8 threads, except where a row names another run
-(records in [runs/](runs/)). Figures that rest on the typical-only SRAM views
-are estimates.
+hierarchy, with skew and insertion inside their limits, and it passes routing,
+LVS, the gate-level runs, coverage and equivalence in sign-off. It still misses
+the port buffers that sign-off asks for on 18,400 ports, the slew limit at 3
+pins, the clock trunk rule on 16 short wire pieces and the mutant score of its
+bench, and its power and drop checks stop on the locked limits (see below). A
+whole sign-off run of the top does not fit this machine's memory, so the top
+is signed off in groups of checks, one group at a time. Every group has run on
+the present layout except DRC, which reads 1,088 windows at the top and would
+take over 10 hours, and the timing audit of clocks, constraints and
+exceptions, which had not finished after 130 minutes. The
+figures below come from local runs on the layout of commit `a0e7651` on 8
+threads, except where a row names another run (records in [runs/](runs/)).
+The flow has one layout change after that layout, the top's repeaters on long
+nets (commit `2a44574`); it was tried on that layout and not yet rebuilt.
+Figures that rest on the typical-only SRAM views are estimates.
 
 **RTL freeze** was declared at commit `de03a47`. One RTL change came after it,
 at commit `82adf25`, for a failing check: the top's gate-level runs in sign-off
@@ -40,7 +47,7 @@ change needs a reason from a report, a review or a failing test.
 | SLVT share | at most 25% of cells | final netlists: slice 21.5%, top 18.4% (synthesized: 5.5%, 2.9%) | SLVT check |
 | latency | at most 16 cycles | 16 (slice and top benches) | bench `latency`, top `workload` |
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
-| routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass | router, sign-off |
+| routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass; top: sign-off's routing and LVS pass, DRC not run to the end | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
 | clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 16 short pieces on five trunk nets (open) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
@@ -53,13 +60,20 @@ change needs a reason from a report, a review or a failing test.
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
 runs, [runs/top_clock.rst](runs/top_clock.rst) the top's clock and egress
-trials). The open items, all at the top:
+trials, [runs/port_buffers.rst](runs/port_buffers.rst) the port buffer and
+repeater trials). The open items, all at the top:
 
-- Port buffers and slew: sign-off's electrical check asks for a buffer between
-  each port and the logic, and 18,400 top ports run straight to slice pins,
-  since the margins beside the slices have no rows. Slew is over 320 ps at 3
-  pins, worst at the end of a 910 um net that timing repair left along the
-  west margin.
+- Port buffers: sign-off's electrical check asks for a buffer between each
+  port and the logic, and 18,400 top ports run straight to slice pins, since
+  the margins beside the slices have no rows. A trial with the buffers in
+  wider margins, each level with its pins, routed no worse in the router's
+  estimate at placement, but the control links into the lower slices lost 60
+  to 80 ps at placement, for a reason not yet found.
+- Slew: over 320 ps at 3 pins, worst 1,972 ps at the end of a 910 um net that
+  timing repair left along the west margin. The ECO setup round now puts
+  repeaters in the channels on such nets; in a trial on this layout one pin
+  stayed over, at 333 ps after a 177.6 um hop over a slice on M7, the shortest
+  hop that the channels allow.
 - 16 short pieces of clock trunk nets off M6-M7, beside buffer pins; a
   rerouting step for them in the ECO round is not written.
 - The top bench catches 24 of 30 mutants. Of the six survivors, three change
@@ -72,12 +86,15 @@ trials). The open items, all at the top:
   slices, and sign-off's power check stops with an error on it (run again on
   the present layout). That item stays open for the limits; the top's drop check
   takes its currents from the power check and was not run.
-- The top's whole sign-off run: it takes over two hours and was not made.
-  Sign-off's timing, parasitics and electrical checks ran on the present top
-  layout with `--only`; the functional checks ran on the present RTL and bench.
-  Not run on the present top layout: routing, LVS, DRC, the drop, `rtl`, the
-  gate-level runs and the timing audit (clocks, constraints, exceptions), which had not
-  finished after 86 minutes on an earlier layout.
+- The top's whole sign-off run: two were stopped by the kernel's out-of-memory
+  kill (the command's own process reached 38.8 GB beside the mutants' 29 GB),
+  so the top runs in groups of checks (`make signoff`). DRC at the top reads
+  1,088 windows and would take over 10 hours; it was stopped after 35 windows
+  and has not been run to the end on any top layout.
+- The timing audit (clocks, constraints, exceptions) of the routed top had not
+  finished after 130 minutes with six times the default time-outs and was
+  stopped. It has not finished on any routed top; the top's timing checks
+  themselves (setup, hold, corners, electrical) ran and are reported above.
 
 The egress hold at the top, open until this layout, was closed by hold kept at
 the slice's egress inputs in its ECO rounds and by centering the top's
@@ -114,7 +131,7 @@ counts as signed off. The ASAP7 platform is read from `$FLOW_HOME`.
     make final-slice        # the slice from synthesis to its final database and GDS
     make final-top          # the top on the slice's views, to its final database and GDS
     make views-slice        # the slice's LEF and a Liberty view for each corner
-    make signoff            # every level to its final database, then the sign-off runs
+    make signoff            # every level to its final database, the slice's sign-off run, the top's in groups
     make check-flat LEVEL=mactx_top   # flat timing across the hierarchy
 
 Each level's hand-off files are in `build/LEVEL/final/` (DEF, netlist, SPEF,
@@ -132,7 +149,7 @@ on each final database, SLVT share, four-state reset run, placed timing,
 equivalence of each final netlist with the RTL, flat timing across the
 hierarchy, idle power ratio), each with its test on a bad input. The flow is
 pinned to CPUs 7 to 14 with 8 threads, which makes its results repeat. Sign-off's
-routing, DRC, LVS, timing and drop checks run in the full sign-off runs only,
-which take over an hour a level. A stage of the flow reruns only when the
+routing, DRC, LVS, timing and drop checks run in `make signoff` only, which
+takes over an hour a level (the top's DRC alone over 10 hours). A stage of the flow reruns only when the
 content of its inputs changes, so keep `build/` as a link to a folder outside
 the checkout.
