@@ -113,7 +113,7 @@ report: $(LEVEL_DIR)/3_place_report.txt
 cts: $(LEVEL_DIR)/4_cts.odb
 grt: $(LEVEL_DIR)/5_1_grt.odb
 route: $(LEVEL_DIR)/5_2_route.odb
-final: $(LEVEL_DIR)/6_final.odb
+final: $(LEVEL_DIR)/6_final.odb $(foreach c,SS FF,$(LEVEL_DIR)/6_final_timing_$(c).txt)
 views: $(LEVEL_DIR)/$(VIEWS_FROM).odb $(LEVEL_DIR)/$(LEVEL).lef $(foreach c,SS TT FF,$(LEVEL_DIR)/$(LEVEL)_$(c).lib)
 image: $(LEVEL_DIR)/3_place.png
 image-routed: $(LEVEL_DIR)/6_final.png
@@ -170,6 +170,11 @@ $(LEVEL_DIR)/5_5_eco_setup.odb: $(call stamps,$(LEVEL_DIR)/5_4_eco_hold.odb $(EC
 $(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
         flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
+
+# Timing of the final database, each corner in a session of its own: with both loaded
+# together, the final stage's own report reads port paths worse than sign-off does
+$(LEVEL_DIR)/6_final_timing_%.txt: $(call stamps,$(LEVEL_DIR)/6_final.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/final_timing.tcl)
+	SIGNOFF_CORNER=$* $(PIN) $(PNR) flow/final_timing.tcl 2>&1 | tee $(LEVEL_DIR)/6_timing_$*.log
 
 # Views of a placed block: each corner's timing model in a session of its own, so that
 # no corner's delays leak into another's model

@@ -53,8 +53,10 @@ ci-flow:
 # extracted wires, sign-off's placement, macro and supply checks, and the rules check.
 # Sign-off's routing and timing checks take most of a full run, so they stay there.
 ci-routed:
-	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_slice/6_final_report.txt $(BUILD)/mactx_slice/6_final_drc.rpt
-	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_top/6_final_report.txt $(BUILD)/mactx_top/6_final_drc.rpt
+	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_slice/6_final_report.txt $(BUILD)/mactx_slice/6_final_drc.rpt \
+	    $(BUILD)/mactx_slice/6_final_timing_SS.txt $(BUILD)/mactx_slice/6_final_timing_FF.txt
+	python3 signoff/scripts/routed_result.py $(BUILD)/mactx_top/6_final_report.txt $(BUILD)/mactx_top/6_final_drc.rpt \
+	    $(BUILD)/mactx_top/6_final_timing_SS.txt $(BUILD)/mactx_top/6_final_timing_FF.txt
 	$(MAKE) routed-result-selftest
 	signoff run signoff/mactx_slice.toml --only placement,macros,grid --out $(CI_OUT)/slice_routed
 	signoff run signoff/mactx_top.toml --only placement,macros,grid --out $(CI_OUT)/top_routed
@@ -97,8 +99,16 @@ placed-timing-selftest:
 
 .PHONY: routed-result-selftest
 routed-result-selftest:
-	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_missed.txt tests/cases/routed_drc_bad.rpt --pending /dev/null; \
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_missed.txt tests/cases/routed_drc_bad.rpt \
+	    tests/cases/routed_timing_missed_SS.txt tests/cases/routed_timing_missed_FF.txt --pending /dev/null; \
 	test $$? -eq 1 || { echo "routed-result-selftest: unlisted misses passed"; exit 1; }
-	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_cut.txt tests/cases/routed_drc_bad.rpt; \
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_cut.txt tests/cases/routed_drc_bad.rpt \
+	    tests/cases/routed_timing_missed_SS.txt; \
 	test $$? -eq 2 || { echo "routed-result-selftest: a cut report was not refused"; exit 1; }
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_missed.txt tests/cases/routed_drc_bad.rpt \
+	    tests/cases/routed_timing_cut.txt; \
+	test $$? -eq 2 || { echo "routed-result-selftest: a cut timing report was not refused"; exit 1; }
+	@python3 signoff/scripts/routed_result.py tests/cases/routed_report_missed.txt tests/cases/routed_drc_bad.rpt \
+	    tests/cases/routed_timing_other.txt; \
+	test $$? -eq 2 || { echo "routed-result-selftest: another level's timing report was not refused"; exit 1; }
 	@echo "routed-result-selftest: the bad inputs failed as they must"

@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""The router's own results on a level's final database, against signoff/pending."""
+"""The router's own results on a level's final database, against signoff/pending.
+
+Wiring, antenna and DRC figures come from the final stage's report and the router's DRC
+report; setup and hold slack come from the timing reports of the final database, each
+written in a session with one corner loaded (flow/final_timing.tcl), and the worst over
+those reports counts."""
 
 import argparse
 import re
@@ -28,12 +33,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("report", type=Path, help="the final stage's report")
     parser.add_argument("drc", type=Path, help="the router's DRC report of the final database")
+    parser.add_argument("timing", type=Path, nargs="+", help="the final database's timing report of each corner")
     parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
     try:
         text = args.report.read_text()
         drc_text = args.drc.read_text()
+        timing_texts = [(path, path.read_text()) for path in args.timing]
     except OSError as error:
         print(f"routed result: cannot read an input: {error}")
         return 2
@@ -42,12 +49,23 @@ def main():
         print(f"routed result: {args.report} does not name a routed level")
         return 2
     name = level[1]
+    setup = []
+    hold = []
     try:
+        for path, timing in timing_texts:
+            corner = re.match(r"(\w+), routed, corner (\w+), extracted$", timing, re.M)
+            if not corner or corner[1] != name:
+                print(f"routed result: {path} is not a one-corner timing report of {name}")
+                return 2
+            setup.append((figure(timing, r"^worst slack max (-?\d+(?:\.\d+)?)$", path), corner[2]))
+            hold.append((figure(timing, r"^worst slack min (-?\d+(?:\.\d+)?)$", path), corner[2]))
+        setup_ps, setup_corner = min(setup)
+        hold_ps, hold_corner = min(hold)
         items = [
             ("wiring", "wiring faults", figure(text, r"^wiring faults (\d+)$", args.report), 0),
             ("antenna", "antenna violations", figure(text, r"^antenna violations (\d+)$", args.report), 0),
-            ("routed_wns_ps", "setup WNS (ps)", figure(text, r"^worst slack max (-?\d+(?:\.\d+)?)$", args.report), 0),
-            ("routed_hold_ps", "worst hold (ps)", figure(text, r"^worst slack min (-?\d+(?:\.\d+)?)$", args.report), 0),
+            ("routed_wns_ps", f"setup WNS (ps, at {setup_corner})", setup_ps, 0),
+            ("routed_hold_ps", f"worst hold (ps, at {hold_corner})", hold_ps, 0),
         ]
     except ValueError as error:
         print(f"routed result: {error}")
