@@ -102,6 +102,7 @@ export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
 TOP_CLOCK = $(if $(filter mactx_top,$(LEVEL)),flow/top_clock.tcl flow/spine.tcl)
+TOP_MARGINS = $(if $(filter mactx_top,$(LEVEL)),flow/margins.tcl)
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: synth floorplan place report cts grt route final views image image-routed run
@@ -123,7 +124,7 @@ $(LEVEL_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) $(SDC) tools/synth.tcl $(CONF
 	$(PIN) $(SYNTH) 2>&1 | tee $(LEVEL_DIR)/1_synth.log
 
 $(LEVEL_DIR)/2_floorplan.odb: $(call stamps,$(LEVEL_DIR)/1_synth.v $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/floorplan.tcl flow/floorplan.py flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_top.tcl flow/tracks.tcl)
+        flow/floorplan.tcl flow/floorplan.py flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_top.tcl flow/tracks.tcl $(TOP_MARGINS))
 	$(PIN) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/2_floorplan.log
 
 $(LEVEL_DIR)/3_place.odb: $(call stamps,$(LEVEL_DIR)/2_floorplan.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
@@ -153,7 +154,7 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
 # ECO rounds on the routed database, each at the corner that judges its edits, alone
-ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS) $(TOP_CLOCK)
+ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl $(TOP_MARGINS) flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS) $(TOP_CLOCK)
 
 $(LEVEL_DIR)/5_3_eco_clock.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(ECO_TOOLS))
 	ECO_ROUND=clock SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_2_route.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \

@@ -128,6 +128,24 @@ if {$round eq "clock"} {
         foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
     }
     set added 0
+    set port_buffer $::env(PORT_BUFFER)
+    if {[info exists ::env(MARGIN_ROWS)] && $::env(MARGIN_ROWS)} {
+        # The margins' rows come back for the port buffers alone: every cell that was
+        # placed before stays where it is. The nets from a port straight to a slice pin,
+        # held as they were since placement, get their buffers now.
+        source flow/margins.tcl
+        eco_note "margin rows put back: [margin_rows_restore]"
+        set released 0
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net ne "NULL" && [$net isDoNotTouch]} {
+                $net setDoNotTouch 0
+                incr released
+            }
+        }
+        eco_note "port nets released for their buffers: $released"
+        set port_buffer $::env(ECO_PORT_BUFFER)
+    }
     foreach bterm [expr {$::env(ECO_PORT_BUFFERS) ? [$block getBTerms] : {}}] {
         if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
         if {[$bterm getName] in $clock_ports} continue
@@ -140,13 +158,34 @@ if {$round eq "clock"} {
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
         lappend touched [$net getName]
-        set inst [eco_inst [insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets [eco_escape [$net getName]]] \
+        set inst [eco_inst [insert_buffer -buffer_cell $port_buffer -net [get_nets [eco_escape [$net getName]]] \
             -location [list $x $y] -buffer_name eco_port -net_name eco_port]]
         eco_buffer_nets $inst
         eco_note "port buffer [$inst getName] after [$bterm getName] for [llength $loads] loads"
         incr added
     }
     eco_note "port buffers added: $added"
+
+    # Output ports whose driver is no buffer, such as a slice pin (ECO_PORT_OUTPUTS)
+    set added 0
+    foreach bterm [expr {$::env(ECO_PORT_BUFFERS) && $::env(ECO_PORT_OUTPUTS) ? [$block getBTerms] : {}}] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} continue
+        if {[eco_two_pin [$driver getInst]]} continue
+        set box [$bterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        lappend touched [$net getName]
+        set inst [eco_inst [insert_buffer -buffer_cell $port_buffer -net [get_nets [eco_escape [$net getName]]] \
+            -location [list $x $y] -buffer_name eco_port -net_name eco_port]]
+        eco_buffer_nets $inst
+        eco_note "port buffer [$inst getName] before [$bterm getName] from [[$driver getInst] getName]"
+        incr added
+    }
+    eco_note "output port buffers added: $added"
 
     # Port registers: those that a data input reaches through logic alone, and those that
     # start the paths to the outputs
@@ -377,6 +416,28 @@ if {$round eq "clock"} {
     }
     eco_note "delay cells swapped: $swapped"
 
+    # Port buffers of outputs that miss setup take their faster twin (ECO_PORT_BUFFER_FAST)
+    set swapped 0
+    if {$::env(ECO_PORT_BUFFER_FAST) ne ""} {
+        set fast [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER_FAST)]
+        foreach path [find_timing_paths -path_delay max -to [all_outputs] -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            set port [get_full_name [get_property $path endpoint]]
+            set bterm [$block findBTerm [string map {\\ {}} $port]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+            set driver [[$bterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || $driver eq ""} continue
+            set inst [$driver getInst]
+            if {![string match eco_port* [$inst getName]] || [$inst getMaster] eq $fast} continue
+            set master [[$inst getMaster] getName]
+            $inst swapMaster $fast
+            eco_buffer_nets $inst
+            eco_note [format "%s setup %.2f ps: %s from %s to %s" $port [get_property $path slack] [$inst getName] $master [$fast getName]]
+            incr swapped
+        }
+    }
+    eco_note "port buffers made faster: $swapped"
+
     # Long nets
     # Timing repair can leave a buffer far from its load across a slice, where the top
     # has no rows, so repeaters go in the rows of the channels on the way. Each long net's
@@ -386,6 +447,9 @@ if {$round eq "clock"} {
     set rows {}
     foreach row [expr {$::env(ECO_SLEW_LIMIT) ne "" ? [$block getRows] : {}}] {
         set box [$row getBBox]
+        # Across the channels only: the short rows of the margins beside the slices are
+        # for the port buffers
+        if {[$box dx] < [[$block getCoreArea] dx] / 2} continue
         lappend rows [list [$box xMin] [$box xMax] [$box yMin]]
     }
     proc eco_row_point {x y} {

@@ -67,6 +67,10 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_
 
 source flow/pdn.tcl
 if {$::env(RESERVED_LAYER) ne ""} { source flow/tracks.tcl }
+if {[info exists ::env(MARGIN_ROWS)] && $::env(MARGIN_ROWS)} {
+    source flow/margins.tcl
+    margin_rows_stash
+}
 
 write_db $out/2_floorplan.odb
 write_def $out/2_floorplan.def

@@ -38,5 +38,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Slices: their M6 straps meet the M7 bundles
-define_pdn_grid -name slices -voltage_domains CORE -macro -cells mactx_slice -halo [lrepeat 4 $::env(MACRO_HALO)]
+# The halo beside them is no wider than the rows' halo there, so that the margins' rows
+# keep their rails
+set side [expr {min($::env(MACRO_HALO), $::env(ROW_HALO_X))}]
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells mactx_slice \
+    -halo [list $side $::env(MACRO_HALO) $side $::env(MACRO_HALO)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

@@ -128,11 +128,22 @@ proc balance_slice_clocks {} {
     build_slice_clocks $::slice_taps
 }
 
-# The pin on the clock port's net that heads the register tree or the taps' tree
+# Whether a cell on the clock port's net leads to the taps' tree, through the delay
+# buffers that the clock tree step or an earlier centering step put before its head
+proc spine_is_taps {inst} {
+    while {[regexp {^clock_(delay|center)} [$inst getName]]} {
+        set loads [lmap iterm [[[$inst findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set inst [[lindex $loads 0] getInst]
+    }
+    expr {[$inst getName] eq "slice_clock_root"}
+}
+
+# The cell on the clock port's net that heads the register tree or the taps' tree
 proc spine_head {side} {
     foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-        set taps [expr {[[$iterm getInst] getName] eq "slice_clock_root"}]
-        if {$taps == ($side eq "taps")} { return [$iterm getInst] }
+        if {![$iterm isInputSignal]} continue
+        if {[spine_is_taps [$iterm getInst]] == ($side eq "taps")} { return [$iterm getInst] }
     }
     error "spine: no head of the $side tree on the clock port's net"
 }

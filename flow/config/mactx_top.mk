@@ -11,9 +11,23 @@ export SIDE_MARGIN = 5.0
 export STRIP_UTILIZATION = 50
 export CORE_MARGIN = 2.16
 export MACRO_HALO = 2.0
-# The thin margins beside the slices get no rows: they hold the pins' straight wires,
-# and cells there would draw the long north-south links into them.
+# Port buffers at the top (flow/margins.tcl): with TOP_PORT_BUFFERS = 1, the margins beside
+# the slices get rows for the port buffers alone, made at the floorplan for their rails,
+# out through placement, the clock tree and routing, and back in the first ECO round,
+# which puts a buffer on each port there. Its trial met sign-off's setup and hold and
+# its port buffer check, but flat timing across the hierarchy missed setup by 19.3 ps on
+# the egress inputs, which the buffer makes 21 ps slower, and clock insertion by 12.3
+# ps, so it stays off (see the port buffer record).
+export TOP_PORT_BUFFERS ?= 0
+
+# Without them, the thin margins beside the slices get no rows: they hold the pins'
+# straight wires, and cells there would draw the long north-south links into them.
+ifeq ($(TOP_PORT_BUFFERS),1)
+export ROW_HALO_X = 0.8
+export MARGIN_ROWS = 1
+else
 export ROW_HALO_X = 6.0
+endif
 
 # Pins: egress west and PCS east beside their slices, the clock west at mid-height
 export PIN_LAYERS_SIDE = M4 M6
@@ -44,15 +58,37 @@ export SPINE_STEP_PS = 14
 # slices' trees: aligned at SS, the top's registers came 79 ps after the slices' at FF,
 # and the outputs from the slices missed hold by 41 ps there. At 50 ps ahead at SS, the
 # slices' inputs missed hold by up to 18 ps at FF instead. The registers' mean is set
-# 40 ps ahead of the slices' at SS.
+# 40 ps ahead of the slices' at SS. With the port buffers, which add their delay to the
+# ports' paths both ways, a lead of 40 ps left the slices' egress space outputs 10.5 ps
+# short of setup at SS and their egress data inputs 9.6 ps short of hold at FF; at 28 ps
+# both came within 8 ps, and the ECO rounds closed them.
+ifeq ($(TOP_PORT_BUFFERS),1)
+export TOP_CLOCK_LEAD_PS = 28
+else
 export TOP_CLOCK_LEAD_PS = 40
+endif
 
 # ECO rounds
-# The top's ports run straight to the slices' pins and get no port buffer yet, and no hold
-# buffer can stand beside those pins, where there are no rows.
+ifeq ($(TOP_PORT_BUFFERS),1)
+# The ports run straight to the slices' pins until the ECO clock round, which puts a
+# buffer on each, inputs and outputs, in the margins' rows level with its port; an output
+# that misses setup at SS gets the buffer's SLVT twin in the setup round. Endpoints under
+# 2 ps of hold at FF get a delay buffer, and so may slice pins, beside which the margins
+# have rows: sign-off read the top's own input registers 1.5 ps below the flow's figure
+# in the trial.
+export ECO_PORT_BUFFERS = 1
+export ECO_PORT_OUTPUTS = 1
+export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
+export ECO_PORT_BUFFER_FAST = BUFx4f_ASAP7_75t_SL
+export ECO_HOLD_MARGIN = 2
+export ECO_HOLD_BLOCK_PINS = 1
+else
+# The ports run straight to the slices' pins with no port buffer, and no hold buffer can
+# stand beside those pins, where there are no rows.
 export ECO_PORT_BUFFERS = 0
 export ECO_HOLD_MARGIN = 0
 export ECO_HOLD_BLOCK_PINS = 0
+endif
 
 # Delay buffers that the ECO hold round may put before the head of the register tree or
 # of the taps' tree, to center hold into and out of the slices at FF
