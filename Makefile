@@ -200,10 +200,11 @@ endif
 # whole run at a time. A whole run of the top was stopped by the kernel for memory on a
 # 47 GB machine (its own process reached 38.8 GB beside the mutants' 29 GB), so the top
 # is run in groups of checks, one group at a time (listed in signoff/pending). The goals
-# go with the bench, whose figures they bound.
+# go with the bench, whose figures they bound, and the record with the timing checks,
+# whose figures it compares with runs/signoff.csv (alone it has no figure to compare).
 TOP_SIGNOFF_GROUPS = lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid \
-    bench,coverage,gatesim,rtl,goals mutants parasitics,corners,slack,electrical clocks,sdc,constrained,exceptions \
-    routing,lvs,macros drc power,ir levels,faults,record
+    bench,coverage,gatesim,rtl,goals mutants parasitics,corners,slack,electrical,record clocks,sdc,constrained,exceptions \
+    routing,lvs,macros drc power,ir levels,faults
 .PHONY: signoff
 signoff:
 	$(MAKE) final-slice

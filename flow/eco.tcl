@@ -479,6 +479,14 @@ if {$round eq "clock"} {
         }
     }
     set repeaters 0
+    # Each long net's hops, a direct one included, take the wider spacing on the top layer
+    # of ECO_SLEW_NDR (pairs of layer and spacing), which lowers their coupling
+    set hop_rule ""
+    if {$::env(ECO_SLEW_NDR) ne "" && [llength $long]} {
+        set hop_rule eco_hop
+        if {[$block findNonDefaultRule $hop_rule] eq "NULL"} { create_ndr -name $hop_rule -spacing $::env(ECO_SLEW_NDR) }
+    }
+    set hop_nets {}
     foreach entry $long {
         lassign $entry net driver iterm slew
         lassign [eco_xy $driver] dx dy
@@ -521,13 +529,23 @@ if {$round eq "clock"} {
             lappend chain [format "%s (%.1f %.1f)" [$inst getName] [expr {$px / double($dbu)}] [expr {$py / double($dbu)}]]
             set load [$inst getName]/A
             set last $point
+            lappend hop_nets [[$inst findITerm Y] getNet]
             set net [[$inst findITerm A] getNet]
             incr repeaters
         }
+        lappend hop_nets $net
         eco_note [format "%s slew %.1f ps, %.0f um from %s: %s" $sink $slew [expr {$length / $dbu}] \
-            [[$driver getInst] getName] [expr {[llength $chain] ? [join $chain {, }] : "no row on the way, left"}]]
+            [[$driver getInst] getName] [expr {[llength $chain] ? [join $chain {, }] : "no row on the way, no repeater"}]]
     }
     if {$::env(ECO_SLEW_LIMIT) ne ""} { eco_note "repeaters added: $repeaters" }
+    if {$hop_rule ne ""} {
+        set hop_nets [lsort -unique $hop_nets]
+        foreach net $hop_nets {
+            assign_ndr -ndr $hop_rule -net [$net getName]
+            lappend touched [$net getName]
+        }
+        eco_note "hop nets with the rule $hop_rule ($::env(ECO_SLEW_NDR)): [llength $hop_nets]"
+    }
 } else {
     error "ECO_ROUND must be clock, hold or setup, not $round"
 }

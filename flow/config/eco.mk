@@ -54,14 +54,23 @@ export ECO_HOLD_SS_ROOM ?= 20
 export ECO_SETUP_ROOM = 15
 
 # At the top, the setup round also puts repeaters (BUFx16f) on nets whose load stands
-# over 178 um from its driver and whose slew at SS is over 200 ps in the flow's own
+# over 178 um from its driver and whose slew at SS is over ECO_SLEW_LIMIT in the flow's own
 # extraction, which read 227 ps where sign-off read 344. They stand in the channels'
 # rows. The top routes over a slice on M7 alone, and the channels repeat every 182.8 um,
 # so a chain puts a repeater at each edge of a channel and a hop over a slice is at least
 # 175.7 um. The slice's own repairs meet the limit, and its rows are everywhere.
+#
+# Every hop of such a net, a direct one between two channels included, is routed again
+# with twice the spacing on M7 (ECO_SLEW_NDR), which lowers its coupling capacitance:
+# in the port buffer trial it took sign-off's slew misses at the chains' far ends from
+# 365 and 338 ps to under the limit. The limit to take a net is 180 ps, since a direct
+# hop read 207 ps in the flow's final report and 324.5 ps in sign-off after its
+# neighbours were routed again.
 ifeq ($(LEVEL),mactx_top)
-export ECO_SLEW_LIMIT = 200
+export ECO_SLEW_LIMIT = 180
+export ECO_SLEW_NDR = M7 *2
 endif
+export ECO_SLEW_NDR ?=
 export ECO_SLEW_LIMIT ?=
 export ECO_SLEW_STEP = 178
 export ECO_SLEW_BUFFER = BUFx16f_ASAP7_75t_R
