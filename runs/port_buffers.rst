@@ -98,7 +98,8 @@ only to legalize the port buffers, which stood fixed in the margins through the
 repairs, gave -100.2 ps (TNS -1.02 ns against -15.2 ns), with the same detour
 east on ``u_slice5/ctl_valid``. So the rows are not the whole cause either, and
 the next step is to find why the repair buffers of that link are legalized at
-the channel's east end. The trial went no further than placement.
+the channel's east end. The trial went no further than placement. The trial
+of the next section found a way round it.
 
 Repeaters on long nets
 ----------------------
@@ -178,3 +179,145 @@ of a 177.6 um hop over a slice, so a hop of a whole slice on M7 stands at the
 slew limit at SS. The step is in the flow from commit ``2a44574``; the top has
 not been rebuilt with it, and the other sign-off figures of the top come from
 the layout of commit a0e7651.
+
+Port buffers in rows that come back in the ECO round
+----------------------------------------------------
+
+A second trial, in a separate work tree on the flow of commit ``0bc1e9f`` on
+8 threads, kept the 5 um margins and gave them rows 0.8 um from each slice
+(``ROW_HALO_X``), with the slices' power grid halo narrowed to match so that
+the rows get their rails. The flow now holds it behind ``TOP_PORT_BUFFERS =
+1`` (``flow/margins.tcl``); it is off, for the reasons at the end.
+
+Rows in the margins under placement blockages, which kept every cell out of
+them, still cost the control links at placement: the worst path,
+``g_link[7].g_stage[2]`` into ``u_slice7/ctl_data[11]``, missed by 171.3 ps,
+with its repair buffers running east along the channel to x = 350 um and
+south from there, while the link stages stood where the present flow puts
+them. So the floorplan now makes the margins' rows for their rails and then
+takes the 10,516 rows and their 21,032 end caps out again, keeping the rows'
+description in the database, and the ECO clock round puts them back. With no
+rows in the margins through placement, the clock tree and routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial, top
+     - figure
+   * - placed WNS, ideal clocks
+     - +1.7 ps (present flow -37.6 ps)
+   * - router's estimate at placement
+     - tightest area 114%, 35 tracks over 115% (present flow 133%, 853)
+   * - port buffers (BUFx4f, LVT) in the ECO clock round
+     - 9,010 on inputs and 9,392 on outputs, each placed at its port and
+       legalized into the margin's rows; 36,834 nets routed anew
+   * - sign-off's port buffer item
+     - passes (was 18,400 ports without a buffer)
+
+The buffers add their delay to the ports' paths both ways. With the top's
+register tree 40 ps ahead of the slices at SS, the flow's own per-corner
+reports gave the slices' egress space outputs -10.5 ps of setup at SS and
+their egress data inputs -9.6 ps of hold at FF. At 28 ps ahead both came
+within 8 ps (-2.5 and -7.7 ps). The hold-critical egress inputs had 55 to
+132 ps of setup at SS, so the ECO hold round puts a delay cell before such a
+slice pin, in the margin's rows. The slice pins load a cell with 11 fF or
+more, so the cells' costs were measured at the top on four of the tightest
+pins (placement estimates, both corners loaded, differences only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell before the slice pin
+     - hold gained at FF (ps)
+     - setup lost at SS (ps)
+   * - BUFx6f_ASAP7_75t_R
+     - 7.1 to 8.1
+     - 16.0 to 17.6
+   * - BUFx4f_ASAP7_75t_R
+     - 11.3 to 11.5
+     - 27.3 to 29.7
+   * - BUFx3_ASAP7_75t_R
+     - 14.1 to 15.5
+     - 35.8 to 42.6
+   * - BUFx2_ASAP7_75t_R
+     - 20.0 to 24.1
+     - 54.3 to 68.3
+
+With the slice's own figures (BUFx2 at 45 ps of setup) one pin lost 60.5 ps
+and missed setup by 2.6 ps in sign-off. With these figures, a 2 ps hold margin
+for the top's own endpoints (sign-off read the top's own input registers 1.5
+ps below the flow), and the SLVT twin of the port buffer on the four outputs
+that still missed setup, sign-off's timing parts on the trial's final
+database (``--only electrical,slack,corners,parasitics``, CPUs 4 to 14)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst eco_slew115553/A 0.3649 ns (at most 0.32), eco_slew115579/A 0.3378 ns (at most 0.32)
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    figures: period_ns=0.7407 setup_slack_ns=0.00099 hold_slack_ns=0.001869
+
+The rules check passed on it, the clock trunk rule included (no piece off
+M6-M7). Flat timing across the hierarchy did not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - layout of the flow of commit 2a44574
+     - port buffer trial
+   * - setup at SS
+     - +3.3 ps
+     - -19.3 ps, ``egr_port[9]`` into ``u_slice2/u_classify.in_accept``
+   * - hold at FF
+     - +2.0 ps
+     - +7.6 ps
+   * - clock insertion at SS
+     - 644.9 ps
+     - 662.3 ps (at most 650)
+   * - clock skew at SS and FF
+     - 106.6 ps, 78.0 ps
+     - 108.2 ps, 76.5 ps
+
+The port buffer adds 21.0 ps to that path, whose register inside the slice
+already had little room in flat timing. The slices' taps came in 15 to 20 ps
+later than in the present flow, and the slices' registers with them: the
+first tap arrivals that the clock tree step reports, before it balances the
+two trees, were already up to 383 ps at SS (present flow 371 ps). Both
+misses are against limits of the specification, so the port buffers stay
+off, and the top keeps the layout of the present flow with its 18,400
+unbuffered ports. Closing them needs the slice's egress inputs about 20 ps
+faster inside the slice, and the taps' tree back to its former latency.
+
+Wider spacing on the long hops
+------------------------------
+
+On the port buffer trial's layout sign-off still read two pins over the slew
+limit at SS, 364.9 and 337.8 ps, each at the far end of a 177.6 um hop of a
+repeater chain over a slice. Routed again with twice the M7 spacing (a
+non-default rule on the chain's nets, trial on the same work tree), those two
+read under the limit and one pin was left, 324.5 ps at ``load_slew36445/A``,
+at the end of a direct 179 um hop between two channels that the step had not
+taken (the flow read it at 207 ps on the final database, over its 200 ps
+limit, but under it in the setup round). In the flow's own extraction the
+chain hop read 91 ps with the rule. So the setup round now gives the rule to
+every hop of the nets that it takes, direct hops included, and takes nets
+from 180 ps.
+
+On the present flow's layout (commit ``0b4772c``, CPUs 7 to 14, 8 threads) the
+round added 184 repeaters and gave the rule to 304 nets; the router left no
+violation. Sign-off's timing parts (``--only
+parasitics,corners,slack,electrical,record --record``, CPUs 4 to 14)::
+
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.7407 setup_slack_ns=0.013702 hold_slack_ns=0.002495
+
+Slew, capacitance and fanout all pass. Flat timing: setup +3.5 ps at SS, hold
++3.1 ps at FF and +13.0 ps at SS, insertion 644.9 ps, skew 106.6 ps at SS and
+78.1 ps at FF. The rules check: 11 clock trunk pieces off M6-M7 (was 16),
+padding and M7 tracks clean.

@@ -219,3 +219,23 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,326 with the slice macros
      - port_buffers.rst
+   * - port buffers in margin rows put back in the ECO clock round (trial of TOP_PORT_BUFFERS = 1 on commit 0bc1e9f, not kept)
+     - mactx_top
+     - final database, routed
+     - +1.0 (sign-off); -19.3 (flat timing)
+     - 0 (sign-off)
+     - +1.9 at FF (sign-off); +7.6 at FF (flat timing)
+     - none
+     - 0 (router)
+     - 492,225 with the slice macros
+     - port_buffers.rst
+   * - repeaters and wider M7 spacing on long hops in the top's ECO setup round (commit 0b4772c)
+     - mactx_top
+     - final database, routed
+     - +13.7 (sign-off); +3.5 (flat timing); +15.5 in the flow's SS report
+     - 0 (sign-off)
+     - +2.5 at FF (sign-off); +3.1 at FF (flat timing); +0.7 in the flow's FF report
+     - none
+     - 0 (router)
+     - 489,358 with the slice macros
+     - port_buffers.rst, signoff.rst

@@ -14,19 +14,17 @@ written to GDS at full size. The slice's whole sign-off run ends in
 hold at every corner in sign-off's timing checks and in flat timing across the
 hierarchy, with skew and insertion inside their limits, and it passes routing,
 LVS, the gate-level runs, coverage and equivalence in sign-off. It still misses
-the port buffers that sign-off asks for on 18,400 ports, the slew limit at 3
-pins, the clock trunk rule on 16 short wire pieces and the mutant score of its
-bench, and its power and drop checks stop on the locked limits (see below). A
+the port buffers that sign-off asks for on 18,400 ports, the clock trunk rule
+on 11 short wire pieces and the mutant score of its bench, and its power and drop checks stop on the locked limits (see below). A
 whole sign-off run of the top does not fit this machine's memory, so the top
 is signed off in groups of checks, one group at a time. Every group has run on
 the present layout except DRC, which reads 1,088 windows at the top and would
 take over 10 hours, and the timing audit of clocks, constraints and
-exceptions, which had not finished after 130 minutes. The
-figures below come from local runs on the layout of commit `a0e7651` on 8
-threads, except where a row names another run (records in [runs/](runs/)).
-The flow has one layout change after that layout, the top's repeaters on long
-nets (commit `2a44574`); it was tried on that layout and not yet rebuilt.
-Figures that rest on the typical-only SRAM views are estimates.
+exceptions, which writes facts port by port for the top's 18,831 ports and
+had not finished after 130 minutes. The figures below come from local runs
+on the layout that commit `0b4772c` builds on 8 threads, except where a row
+names another run (records in [runs/](runs/)). Figures that rest on the typical-only SRAM views are
+estimates.
 
 **RTL freeze** was declared at commit `de03a47`. One RTL change came after it,
 at commit `82adf25`, for a failing check: the top's gate-level runs in sign-off
@@ -41,7 +39,7 @@ change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.6 ps and hold +2.5 ps at every corner in sign-off's timing checks, setup +6.2 ps and hold +1.8 ps in flat timing | sign-off `slack` of each level, flat timing |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.7 ps and hold +2.5 ps at every corner in sign-off's timing checks, setup +3.5 ps and hold +3.1 ps in flat timing; the flow's own reports, one corner a session: slice +12.1 ps and +8.5 ps, top +15.5 ps and +0.7 ps | sign-off `slack` of each level, flat timing, final timing reports |
 | cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
 | cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,720 synthesized | synthesis |
 | SLVT share | at most 25% of cells | final netlists: slice 21.5%, top 18.4% (synthesized: 5.5%, 2.9%) | SLVT check |
@@ -49,9 +47,9 @@ change needs a reason from a report, a review or a failing test.
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
 | routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass; top: sign-off's routing and LVS pass, DRC not run to the end | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
-| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 16 short pieces on five trunk nets (open) | rules check |
+| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 11 short pieces on five trunk nets (open) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | skew 106.6 ps at SS, 78.0 ps at FF; insertion 644.9 ps at SS | flat timing |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 106.6 ps at SS, 78.1 ps at FF; insertion 644.9 ps at SS | flat timing |
 | IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
 | idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
@@ -65,17 +63,18 @@ repeater trials). The open items, all at the top:
 
 - Port buffers: sign-off's electrical check asks for a buffer between each
   port and the logic, and 18,400 top ports run straight to slice pins, since
-  the margins beside the slices have no rows. A trial with the buffers in
-  wider margins, each level with its pins, routed no worse in the router's
-  estimate at placement, but the control links into the lower slices lost 60
-  to 80 ps at placement, for a reason not yet found.
-- Slew: over 320 ps at 3 pins, worst 1,972 ps at the end of a 910 um net that
-  timing repair left along the west margin. The ECO setup round now puts
-  repeaters in the channels on such nets; in a trial on this layout one pin
-  stayed over, at 333 ps after a 177.6 um hop over a slice on M7, the shortest
-  hop that the channels allow.
-- 16 short pieces of clock trunk nets off M6-M7, beside buffer pins; a
-  rerouting step for them in the ECO round is not written.
+  the margins beside the slices have no rows. The flow can put them in
+  (`make final-top TOP_PORT_BUFFERS=1`): rows in the margins for the port
+  buffers alone, back in the first ECO round. In that trial sign-off's port
+  buffer item, setup (+1.0 ps) and hold (+1.9 ps) passed, but flat timing
+  across the hierarchy missed setup by 19.3 ps on the egress inputs, which
+  the buffer makes 21 ps slower, and clock insertion by 12.3 ps, so the
+  option is off. Closing it needs the slice's egress inputs about 20 ps
+  faster inside the slice.
+- 11 short pieces of five clock trunk nets off M6-M7, where a trunk drops to
+  a pin (a slice's `clk_gated` pin on M5, or a buffer's) a little further than
+  the 0.5 um of pin access that the rules check allows; a rerouting step for
+  them is not written (the port buffer trial's layout had none).
 - The top bench catches 24 of 30 mutants. Of the six survivors, three change
   no output, and the other three can't be reached through the top's ports
   within a bench's run (see the pending list).
@@ -91,12 +90,18 @@ repeater trials). The open items, all at the top:
   so the top runs in groups of checks (`make signoff`). DRC at the top reads
   1,088 windows and would take over 10 hours; it was stopped after 35 windows
   and has not been run to the end on any top layout.
-- The timing audit (clocks, constraints, exceptions) of the routed top had not
-  finished after 130 minutes with six times the default time-outs and was
-  stopped. It has not finished on any routed top; the top's timing checks
-  themselves (setup, hold, corners, electrical) ran and are reported above.
+- The timing audit (clocks, constraints, exceptions) of the routed top writes
+  facts for each of the top's 18,831 ports; after 126 minutes it had written
+  the last two kinds for 7,151 of them, so it can't end within a working
+  session (listed as a `tool:` row). It has not finished on any routed top;
+  the early run on the placed top passes the constraint and exception checks
+  (CI runs it), and the top's timing checks themselves (setup, hold, corners,
+  electrical) ran and are reported above.
 
-The egress hold at the top, open until this layout, was closed by hold kept at
+Slew at the top, open until this layout, was closed by repeaters on long nets
+in the channels' rows and by routing every hop of such a net over a slice with
+twice the M7 spacing, in the top's ECO setup round (3 pins over, worst
+1,972 ps, to none). The egress hold at the top, open until an earlier layout, was closed by hold kept at
 the slice's egress inputs in its ECO rounds and by centering the top's
 register tree against the slices' taps at FF in the top's ECO round (see the
 ECO and top clock records).
@@ -133,6 +138,7 @@ counts as signed off. The ASAP7 platform is read from `$FLOW_HOME`.
     make views-slice        # the slice's LEF and a Liberty view for each corner
     make signoff            # every level to its final database, the slice's sign-off run, the top's in groups
     make check-flat LEVEL=mactx_top   # flat timing across the hierarchy
+    make final-top TOP_PORT_BUFFERS=1 # the top with its port buffers (off by default, see the open items)
 
 Each level's hand-off files are in `build/LEVEL/final/` (DEF, netlist, SPEF,
 SDC and GDS) and the slice's views in `build/mactx_slice/` (LEF and Liberty
@@ -142,7 +148,7 @@ at SS, TT and FF, each written in a session of its own).
 checks of both levels, the mutants of both levels (beside the rest, on CPUs
 0 to 6), the flow of both levels at full size to their final routed databases,
 the early sign-off of each placed level, the router's results on each routed
-level (wiring, antennas, DRC, slack on its extracted wires) with sign-off's
+level (wiring, antennas, DRC, and setup and hold on its extracted wires from a report per corner, each corner in a session of its own) with sign-off's
 placement, macro and supply checks, and the project's own checks (floorplan
 and scan targets, scan shift simulation of every chain, manufacturability rules
 on each final database, SLVT share, four-state reset run, placed timing,
