@@ -5,6 +5,51 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Top, layout of commit 0b4772c, in groups of checks
+---------------------------------------------------
+
+The top rebuilt with the ECO setup round's repeaters and the wider M7 spacing
+on long hops (commits 2a44574 and 0b4772c; the flow of commit 6e59c7f, whose
+port buffers are off, gave the top's final database of commit 2a44574 byte
+for byte). The slice's layout is unchanged (its ECO rounds, run again at each
+flow change, gave the same databases), so its whole run below still stands.
+The groups, with ``-j 4``::
+
+    parasitics,corners,slack,electrical,record --record (CPUs 4 to 14, 7 minutes)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.7407 setup_slack_ns=0.013702 hold_slack_ns=0.002495
+    lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid (CPUs 4 to 14, 4 minutes)
+    PASS  lock, size, structure, design, placement, equiv, crossings, grid
+    N/A   rebuilt (no [[rebuilt]] view), frozen (nothing frozen), antenna (the kit has no antenna rules)
+    routing,lvs,macros (CPUs 4 to 14, 26 minutes)
+    PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    bench,coverage,gatesim,rtl,goals (CPUs 0 to 3, 20 minutes)
+    PASS  bench        12 of 12 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        2 of 2 items passed
+    levels,faults (CPUs 0 to 3)
+    PASS  levels       1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+
+Not run on this layout: mutants (the RTL and the bench are the same as for the
+run below, 24 of 30), power and ir (the power check stops on the locked
+``macro_mw`` entries, run again on the layout of commit 2a44574 this session
+with the same error), DRC (over 10 hours), and the timing audit (clocks, sdc,
+constrained, exceptions), which writes facts for each of the top's 18,831 ports
+and had written the last two kinds for 7,151 of them after 126 minutes on the
+earlier layout. The record check now goes with the timing group in ``make
+signoff``: alone, with levels and faults, it had no figure to compare
+(``ERROR record: the checks that ran gave no figure``, this session).
+
 Top, layout of commit a0e7651, in groups of checks
 ---------------------------------------------------
 
