@@ -42,13 +42,13 @@ The groups, with ``-j 4``::
 
 Not run on this layout: mutants (the RTL and the bench are the same as for the
 run below, 24 of 30), power and ir (the power check stops on the locked
-``macro_mw`` entries, run again on the layout of commit 2a44574 this session
+``macro_mw`` entries, run again on the layout of the flow of commit 2a44574
 with the same error), DRC (over 10 hours), and the timing audit (clocks, sdc,
 constrained, exceptions), which writes facts for each of the top's 18,831 ports
 and had written the last two kinds for 7,151 of them after 126 minutes on the
 earlier layout. The record check now goes with the timing group in ``make
 signoff``: alone, with levels and faults, it had no figure to compare
-(``ERROR record: the checks that ran gave no figure``, this session).
+(``ERROR record: the checks that ran gave no figure``, on the layout of the flow of commit 2a44574).
 
 Top, layout of commit a0e7651, in groups of checks
 ---------------------------------------------------
