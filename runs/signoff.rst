@@ -40,6 +40,10 @@ The groups, with ``-j 4``::
     PASS  levels       1 of 1 items passed
     N/A   faults       no [[fault]] is listed for this run
 
+The test command (``.ci/run``) on a clean clone of commit ``31f670d``, with an
+empty HOME, passed in 64 minutes, and its flow built both levels' final
+databases byte for byte as the ones above.
+
 Not run on this layout: mutants (the RTL and the bench are the same as for the
 run below, 24 of 30), power and ir (the power check stops on the locked
 ``macro_mw`` entries, run again on the layout of the flow of commit 2a44574
