@@ -61,6 +61,7 @@ ifdef LEVEL
 include flow/config/common.mk
 include flow/config/$(LEVEL).mk
 include flow/config/eco.mk
+include flow/config/trunks.mk
 
 export LEVEL_DIR = $(BUILD)/$(LEVEL)
 export SYNTH_DIR = $(LEVEL_DIR)
@@ -168,7 +169,12 @@ $(LEVEL_DIR)/5_5_eco_setup.odb: $(call stamps,$(LEVEL_DIR)/5_4_eco_hold.odb $(EC
 	ECO_ROUND=setup SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_4_eco_hold.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \
 	    $(PIN) $(PNR) flow/eco.tcl 2>&1 | tee $(LEVEL_DIR)/5_5_eco_setup.log
 
-$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+# Clock trunks mended where they drop to a pin further than the rule allows
+$(LEVEL_DIR)/5_6_trunks.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/config/trunks.mk flow/trunks.tcl flow/trunk_access.tcl flow/padding.tcl $(ROUTE_TOOLS))
+	$(PIN) $(PNR) flow/trunks.tcl 2>&1 | tee $(LEVEL_DIR)/5_6_trunks.log
+
+$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_6_trunks.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
         flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 
