@@ -25,6 +25,8 @@ close $log
 if {![llength $routed]} {
     # Nothing to mend: the database stays as it was, byte for byte
     file copy -force $out/5_5_eco_setup.odb $out/5_6_trunks.odb
+    # The copy keeps the input's date, which would leave the stage out of date for make
+    file mtime $out/5_6_trunks.odb [clock seconds]
 } else {
     check_placement
     write_db $out/5_6_trunks.odb
