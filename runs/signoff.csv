@@ -17,6 +17,6 @@ mactx_slice,setup_slack_ns,0.008991
 mactx_slice,synth_cells,93449
 mactx_slice,timed_endpoints,96156
 mactx_slice,wire_length_um,1.58598e+06
-mactx_top,hold_slack_ns,0.002495
+mactx_top,hold_slack_ns,0.007288
 mactx_top,period_ns,0.7407
-mactx_top,setup_slack_ns,0.013702
+mactx_top,setup_slack_ns,0.013474

@@ -5,6 +5,56 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Top, layout of commit 941bfa4, in groups of checks
+---------------------------------------------------
+
+The top of commit 0b4772c with the new stage that mends clock trunks at their
+pins (``5_6_trunks``: four tree buffers moved, 161 nets routed anew; see the
+top clock record). The slice's final files are byte for byte those of its
+whole run below. The groups, with ``-j 4`` on CPUs 7 to 14 (from 09:07 on CPUs
+11 to 14), while the timing audit ran on CPUs 0 to 5 and a port buffer trial
+on CPUs 5 to 10::
+
+    parasitics,corners,slack,electrical,record --record (6 minutes)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   12 of 13 items passed
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    PASS  slack        36 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.7407 setup_slack_ns=0.013474 hold_slack_ns=0.007288
+    lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid (4 minutes)
+    PASS  lock, size, structure, design, equiv, placement, crossings, grid
+    N/A   rebuilt (no [[rebuilt]] view), frozen (nothing frozen), antenna (the kit has no antenna rules)
+    routing,lvs,macros (27 minutes)
+    PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    bench,coverage,gatesim,rtl,goals (20 minutes)
+    PASS  bench        12 of 12 items passed
+    PASS  gatesim      16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        2 of 2 items passed
+    levels,faults
+    PASS  levels       1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    power,ir (7 minutes)
+    OPEN  power        error run: power.macro_mw: fakeram7_64x256 must be a macro of the layout, with a power above zero
+    OPEN  ir           the same error (its currents come from the power check)
+
+Setup +13.5 ps and hold +7.3 ps at every corner (hold was +2.5 ps on the
+layout of commit 0b4772c). The project's own checks on this layout: the rules
+check passes at the top (no trunk piece, padding and M7 tracks clean), and
+flat timing gives setup +6.3 ps at SS, hold +7.0 ps at FF and +19.1 ps at SS,
+insertion 644.0 ps, skew 105.7 ps at SS and 73.8 ps at FF.
+
+Not run on this layout: mutants (the RTL and the bench are those of the run
+below, 24 of 30) and DRC (over 10 hours). The timing audit (clocks, sdc,
+constrained, exceptions) was started again with fifteen times the default
+time-outs (CPUs 0 to 5, ``-j 6``), and was still writing its facts port by
+port when this record was written.
+
 Top, layout of commit 0b4772c, in groups of checks
 ---------------------------------------------------
 

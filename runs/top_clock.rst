@@ -289,3 +289,57 @@ Single-corner timing of the flow's extraction, before and after (ps):
      - +4.9
      - +20.1
      - +26.1
+
+Clock trunks at their pins
+--------------------------
+
+On the layout of commit ``0b4772c`` the rules check found 11 pieces of five
+clock trunk nets below M6, each a jog of 0.49 to 0.67 um on M2, M4 or M5 where
+a trunk drops to a pin a little past the 0.5 um of pin access that the check
+allows. The flow's shapes were read on that database (``odb`` wire shapes and
+the supply straps around each piece):
+
+- Three jogs stood at tree buffers in the channels whose input pins lie under
+  the channels' M6 supply straps (a VSS and a VDD strap, 0.29 um wide each,
+  0.1 um apart), so the nearest free M6 track was 0.5 to 0.6 um off the pin.
+- One net, ``clknet_9_1_0_clk``, joined two abutting buffers' pins on M2 over
+  0.59 um: inside the pin access of the two pins together, not of either.
+- The root gate's net into ``u_slice4/clk_gated`` (an M5 pin at the slice's
+  top edge) reached its M6 track 0.54 um north of the pin, since the M6 track
+  below it was taken by a taps' tree net and the M7 track above both ended at
+  line-end spacing.
+
+Scratch trials on that database: routing the five nets again together with
+the 28 clock nets near them moved the jogs to other trunk nets; routing them
+again with the signal nets whose lower wires stood within 0.3 um of a piece
+left three after the first try and the same three after five more, all at
+pins under the M6 straps or at the abutting pair. The flow now
+has a stage after the last ECO round (``5_6_trunks``, ``flow/trunks.tcl``)
+that does both, up to four tries: the trunk nets with pieces and the signal
+nets within 0.3 um are routed anew, and from the second try a cell whose pin
+an M6 strap covers moves to the nearest rows clear of it, with every other
+cell held. On the top of commit ``941bfa4`` (8 threads, CPUs 7 to 14) it
+moved four tree buffers (``spine_delay87574``, ``clkbuf_9_1_0_clk``,
+``clkbuf_9_0_0_clk``, ``clkbuf_10_1_0_clk``) and routed 161 nets anew in
+three tries, in 15 seconds; the router left no violation. On the slice it
+found no piece, and the slice's final database, netlist, DEF, SPEF and views
+came out byte for byte the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - commit 0b4772c
+     - commit 941bfa4
+   * - rules check: trunk pieces
+     - 11 on five nets
+     - 0 (PASS)
+   * - flow's final timing, SS setup / FF hold (ps)
+     - +15.5 / +0.7
+     - +15.4 / +5.5
+   * - flat timing: setup at SS, hold at FF (ps)
+     - +3.5 / +3.1
+     - +6.3 / +7.0
+   * - flat timing: insertion, skew at SS, skew at FF (ps)
+     - 644.9, 106.6, 78.1
+     - 644.0, 105.7, 73.8
