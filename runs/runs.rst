@@ -239,3 +239,13 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,358 with the slice macros
      - port_buffers.rst, signoff.rst
+   * - clock trunks mended at their pins after the ECO rounds (commit 941bfa4)
+     - mactx_top
+     - final database, routed
+     - +13.5 (sign-off); +6.3 (flat timing); +15.4 in the flow's SS report
+     - 0 (sign-off)
+     - +7.3 at FF (sign-off); +7.0 at FF (flat timing); +5.5 in the flow's FF report
+     - none
+     - 0 (router)
+     - 489,358 with the slice macros
+     - top_clock.rst, signoff.rst

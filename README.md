@@ -13,16 +13,18 @@ written to GDS at full size. The slice's whole sign-off run ends in
 **SIGNOFF PASS**. The top is routed on the slice's views and meets setup and
 hold at every corner in sign-off's timing checks and in flat timing across the
 hierarchy, with skew and insertion inside their limits, and it passes routing,
-LVS, the gate-level runs, coverage and equivalence in sign-off. It still misses
-the port buffers that sign-off asks for on 18,400 ports, the clock trunk rule
-on 11 short wire pieces and the mutant score of its bench, and its power and drop checks stop on the locked limits (see below). A
+LVS, the gate-level runs, coverage and equivalence in sign-off. The three manufacturability rules are clean at both levels. It still misses
+the port buffers that sign-off asks for on 18,400 ports and the mutant score
+of its bench, and its power and drop checks stop on the locked limits (see below). A
 whole sign-off run of the top does not fit this machine's memory, so the top
 is signed off in groups of checks, one group at a time. Every group has run on
-the present layout except DRC, which reads 1,088 windows at the top and would
+the present layout except the mutants (the RTL and the bench are those of
+their last run), DRC, which reads 1,088 windows at the top and would
 take over 10 hours, and the timing audit of clocks, constraints and
 exceptions, which writes facts port by port for the top's 18,831 ports and
-had not finished after 130 minutes. The figures below come from local runs
-on the layout that commit `0b4772c` builds on 8 threads, except where a row
+had not finished after 130 minutes on an earlier layout (it runs again on this
+one with longer time-outs). The figures below come from local runs
+on the layout that commit `941bfa4` builds on 8 threads, except where a row
 names another run (records in [runs/](runs/)). Figures that rest on the typical-only SRAM views are
 estimates.
 
@@ -39,7 +41,7 @@ change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.7 ps and hold +2.5 ps at every corner in sign-off's timing checks, setup +3.5 ps and hold +3.1 ps in flat timing; the flow's own reports, one corner a session: slice +12.1 ps and +8.5 ps, top +15.5 ps and +0.7 ps | sign-off `slack` of each level, flat timing, final timing reports |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.5 ps and hold +7.3 ps at every corner in sign-off's timing checks, setup +6.3 ps and hold +7.0 ps in flat timing; the flow's own reports, one corner a session: slice +12.1 ps and +8.5 ps, top +15.4 ps and +5.5 ps | sign-off `slack` of each level, flat timing, final timing reports |
 | cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
 | cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,720 synthesized | synthesis |
 | SLVT share | at most 25% of cells | final netlists: slice 21.5%, top 18.4% (synthesized: 5.5%, 2.9%) | SLVT check |
@@ -47,9 +49,9 @@ change needs a reason from a report, a review or a failing test.
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
 | routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass; top: sign-off's routing and LVS pass, DRC not run to the end | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
-| clock trunks | M5-M6 in a slice, M6-M7 at the top | slice: 0; top: 11 short pieces on five trunk nets (open) | rules check |
+| clock trunks | M5-M6 in a slice, M6-M7 at the top | 0 violations at both levels (the top's trunks mended at their pins after the ECO rounds) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | skew 106.6 ps at SS, 78.1 ps at FF; insertion 644.9 ps at SS | flat timing |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 105.7 ps at SS, 73.8 ps at FF; insertion 644.0 ps at SS | flat timing |
 | IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
 | idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
@@ -71,10 +73,6 @@ repeater trials). The open items, all at the top:
   the buffer makes 21 ps slower, and clock insertion by 12.3 ps, so the
   option is off. Closing it needs the slice's egress inputs about 20 ps
   faster inside the slice.
-- 11 short pieces of five clock trunk nets off M6-M7, where a trunk drops to
-  a pin (a slice's `clk_gated` pin on M5, or a buffer's) a little further than
-  the 0.5 um of pin access that the rules check allows; a rerouting step for
-  them is not written (the port buffer trial's layout had none).
 - The top bench catches 24 of 30 mutants. Of the six survivors, three change
   no output, and the other three can't be reached through the top's ports
   within a bench's run (see the pending list).
@@ -98,7 +96,11 @@ repeater trials). The open items, all at the top:
   (CI runs it), and the top's timing checks themselves (setup, hold, corners,
   electrical) ran and are reported above.
 
-Slew at the top, open until this layout, was closed by repeaters on long nets
+The clock trunk rule at the top, open until this layout (11 short pieces
+below M6 on five trunk nets), was closed by a stage after the ECO rounds that
+routes such nets again with the signal wires beside their pins and moves a
+tree buffer out from under the channels' M6 supply straps (see the top clock
+record). Slew at the top, open until the layout of commit `0b4772c`, was closed by repeaters on long nets
 in the channels' rows and by routing every hop of such a net over a slice with
 twice the M7 spacing, in the top's ECO setup round (3 pins over, worst
 1,972 ps, to none). The egress hold at the top, open until an earlier layout, was closed by hold kept at
