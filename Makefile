@@ -87,10 +87,11 @@ BLOCK_VIEWS = $(BLOCK_LEFS) $(BLOCK_LIBS_SS) $(BLOCK_LIBS_TT) $(BLOCK_LIBS_FF) $
 
 # The slice is made in a clean environment, so that none of the top's settings reach it.
 # A VIEWS_FROM given on the command line is passed on by hand, because the clean
-# environment drops the MAKEFLAGS that would carry it.
+# environment drops the MAKEFLAGS that would carry it, and so is TOP_PORT_BUFFERS, on
+# which the hold that the slice keeps at its egress inputs depends.
 $(BLOCK_VIEWS) &: FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" FLOW_HOME="$$FLOW_HOME" TMPDIR="$${TMPDIR:-/tmp}" \
-	    $(MAKE) LEVEL=mactx_slice THREADS=$(THREADS) CPUS=$(CPUS) \
+	    $(MAKE) LEVEL=mactx_slice THREADS=$(THREADS) CPUS=$(CPUS) TOP_PORT_BUFFERS=$(TOP_PORT_BUFFERS) \
 	    $(if $(filter command line,$(origin VIEWS_FROM)),VIEWS_FROM=$(VIEWS_FROM)) views
 else
 export BLOCK_LEFS =
@@ -102,6 +103,17 @@ endif
 export BLOCK_LIBS_SLOW = $(BLOCK_LIBS_SS)
 
 CONFIG = flow/config/common.mk flow/config/$(LEVEL).mk tools/tools.mk
+
+# The flow's variant, as a file whose content the stages that it changes depend on: a
+# variant given on make's command line changes no committed file, and without it a
+# build folder would keep the other variant's results. It holds whether the top buffers
+# its ports, which sets the top's floorplan, clock and ECO rounds and the hold that the
+# slice keeps at its egress inputs.
+VARIANT = $(LEVEL_DIR)/variant.txt
+$(VARIANT): FORCE
+	@mkdir -p $(@D)
+	@echo "TOP_PORT_BUFFERS=$(if $(filter 1,$(TOP_PORT_BUFFERS)),1,0)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 TOP_CLOCK = $(if $(filter mactx_top,$(LEVEL)),flow/top_clock.tcl flow/spine.tcl)
 TOP_MARGINS = $(if $(filter mactx_top,$(LEVEL)),flow/margins.tcl)
 LOAD = flow/load.tcl flow/settings.tcl $(SDC)
@@ -125,7 +137,8 @@ $(LEVEL_DIR)/1_synth.v: $(call stamps,$(RTL_FILES) $(SDC) tools/synth.tcl $(CONF
 	$(PIN) $(SYNTH) 2>&1 | tee $(LEVEL_DIR)/1_synth.log
 
 $(LEVEL_DIR)/2_floorplan.odb: $(call stamps,$(LEVEL_DIR)/1_synth.v $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
-        flow/floorplan.tcl flow/floorplan.py flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_top.tcl flow/tracks.tcl $(TOP_MARGINS))
+        flow/floorplan.tcl flow/floorplan.py flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/pdn_top.tcl flow/tracks.tcl $(TOP_MARGINS) \
+        $(VARIANT))
 	$(PIN) $(PNR) flow/floorplan.tcl 2>&1 | tee $(LEVEL_DIR)/2_floorplan.log
 
 $(LEVEL_DIR)/3_place.odb: $(call stamps,$(LEVEL_DIR)/2_floorplan.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
@@ -155,7 +168,8 @@ $(LEVEL_DIR)/5_2_route.odb: $(call stamps,$(LEVEL_DIR)/5_1_grt.odb $(LOAD) $(CON
 	$(ROUTED) $(PIN) $(PNR) flow/detail_route.tcl 2>&1 | tee $(LEVEL_DIR)/5_2_route.log
 
 # ECO rounds on the routed database, each at the corner that judges its edits, alone
-ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl $(TOP_MARGINS) flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS) $(TOP_CLOCK)
+ECO_TOOLS = $(LOAD) $(CONFIG) $(BLOCK_VIEWS) flow/config/eco.mk flow/eco.tcl $(TOP_MARGINS) flow/padding.tcl $(ROUTE_TOOLS) $(EXTRACT_SETTINGS) $(TOP_CLOCK) \
+    $(VARIANT)
 
 $(LEVEL_DIR)/5_3_eco_clock.odb: $(call stamps,$(LEVEL_DIR)/5_2_route.odb $(ECO_TOOLS))
 	ECO_ROUND=clock SIGNOFF_CORNER=SS ECO_IN=$(LEVEL_DIR)/5_2_route.odb ECO_OUT=$@ FLOW_MODE=$(ROUTE_MODE) \

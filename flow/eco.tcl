@@ -14,8 +14,11 @@
 #     slack leaves room for it, or else at the nearest cell input upstream on the path
 #     whose setup does.
 #   ECO_ROUND=setup, at SS: a delay cell of the hold round whose endpoint has under
-#     ECO_SETUP_ROOM of setup becomes the plain buffer, and where ECO_SLEW_LIMIT is set,
-#     long nets with more slew get repeaters in the rows on their way.
+#     ECO_SETUP_ROOM of setup becomes the plain buffer; port buffers on paths that miss
+#     setup take their SLVT twin (ECO_PORT_BUFFER_FAST, on inputs with
+#     ECO_PORT_INPUTS_FAST); the logic cells of paths from ECO_HOLD_PORTS with under
+#     ECO_PORT_SLVT_ROOM of setup take theirs; and where ECO_SLEW_LIMIT is set, long
+#     nets with more slew get repeaters in the rows on their way.
 #
 # Every edit is written to LEVEL_DIR/5_eco_ROUND.txt.
 
@@ -437,6 +440,58 @@ if {$round eq "clock"} {
         }
     }
     eco_note "port buffers made faster: $swapped"
+
+    # Port buffers of inputs whose paths miss setup take their faster twin too
+    set swapped 0
+    if {$::env(ECO_PORT_BUFFER_FAST) ne "" && $::env(ECO_PORT_INPUTS_FAST)} {
+        set fast [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER_FAST)]
+        set seen {}
+        foreach path [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max 0] {
+            set port [get_full_name [get_property $path startpoint]]
+            if {[dict exists $seen $port]} continue
+            dict set seen $port 1
+            set bterm [$block findBTerm [string map {\\ {}} $port]]
+            if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} continue
+            foreach iterm [[$bterm getNet] getITerms] {
+                set inst [$iterm getInst]
+                if {![string match eco_port* [$inst getName]] || [$inst getMaster] eq $fast} continue
+                set master [[$inst getMaster] getName]
+                $inst swapMaster $fast
+                eco_buffer_nets $inst
+                eco_note [format "%s setup %.2f ps: %s from %s to %s" $port [get_property $path slack] [$inst getName] $master [$fast getName]]
+                incr swapped
+            }
+        }
+    }
+    eco_note "input port buffers made faster: $swapped"
+
+    # Paths from the held ports with little setup at SS: their logic cells take the SLVT
+    # twin, which has the same footprint and pins (delay cells, registers and memories
+    # keep theirs)
+    set swapped 0
+    if {$::env(ECO_HOLD_PORTS) ne "" && $::env(ECO_PORT_SLVT_ROOM) ne ""} {
+        foreach path [find_timing_paths -path_delay max -from [get_ports $::env(ECO_HOLD_PORTS)] -group_path_count 20000 \
+                -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SLVT_ROOM)] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set iterm [$block findITerm [string map {\\ {}} [get_full_name $pin]]]
+                if {$iterm eq "NULL"} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match *hold* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+                if {![regsub {_75t_(R|L)$} $master {_75t_SL} twin]} continue
+                set other [[ord::get_db] findMaster $twin]
+                if {$other eq "NULL"} continue
+                $inst swapMaster $other
+                eco_note [format "%s setup %.2f ps: %s from %s to %s" [get_full_name [get_property $path endpoint]] \
+                    [get_property $path slack] [$inst getName] $master $twin]
+                incr swapped
+            }
+        }
+    }
+    eco_note "cells on held ports' paths made SLVT: $swapped"
 
     # Long nets
     # Timing repair can leave a buffer far from its load across a slice, where the top

@@ -11,6 +11,7 @@ export ECO_PORT_OUTPUTS ?= 0
 export ECO_PORT_BUFFER ?= $(PORT_BUFFER)
 # The setup round gives a port buffer on an output that misses setup at SS this faster twin
 export ECO_PORT_BUFFER_FAST ?=
+export ECO_PORT_INPUTS_FAST ?= 0
 export ECO_LEAF_FANOUT = 18
 export ECO_LEAF_DISTANCE = 40
 # Endpoints with under 6 ps of hold at FF get a delay buffer: flat timing across the
@@ -32,17 +33,28 @@ ifeq ($(LEVEL),mactx_slice)
 export ECO_HOLD_PORTS = egr_data* egr_port* egr_bytes* egr_sop* egr_eop* egr_tsreq* egr_valid
 endif
 # At the top with its port buffers (TOP_PORT_BUFFERS), the egress inputs into the slices
-# keep 3 ps of hold at FF: a delay cell goes before the slice pin, in the margin's rows,
+# keep 6 ps of hold at FF, since flat timing read hold at FF up to 4.5 ps below the
+# flow's own figure in the trials: a delay cell goes before the slice pin, in the margin's rows,
 # where the pin keeps 10 ps of setup at SS. The slice pins load a cell with 11 fF or
 # more, so the cells and their figures are the top's own, measured on four of the
 # tightest egress pins in the port buffer trial (the least hold gained at FF, the most
 # setup lost at SS; see the port buffer record).
 ifeq ($(LEVEL)$(TOP_PORT_BUFFERS),mactx_top1)
 export ECO_HOLD_PORTS = egr_data* egr_port* egr_bytes* egr_sop* egr_eop* egr_tsreq* egr_valid*
-export ECO_HOLD_PORT_MARGIN = 3
+export ECO_HOLD_PORT_MARGIN = 6
 export ECO_HOLD_SS_ROOM = 10
 export ECO_HOLD_PORT_CELLS = BUFx6f_ASAP7_75t_R 7 18 BUFx4f_ASAP7_75t_R 11 30 BUFx3_ASAP7_75t_R 14 43 BUFx2_ASAP7_75t_R 20 68
 endif
+# A slice for a top with port buffers keeps 20 ps of hold at its egress inputs, since
+# the top's port buffer adds its own and the top can put delay cells in its margins' rows
+# where its frame reads less: in the trial the slice's ECO round then added 162 delay
+# cells, against 2,825 at 40 ps. Its egress paths with under 45 ps of setup at SS take
+# SLVT cells in the setup round (24 cells in the trial).
+ifeq ($(LEVEL)$(TOP_PORT_BUFFERS),mactx_slice1)
+export ECO_HOLD_PORT_MARGIN = 20
+export ECO_PORT_SLVT_ROOM = 45
+endif
+export ECO_PORT_SLVT_ROOM ?=
 export ECO_HOLD_PORTS ?=
 export ECO_HOLD_PORT_MARGIN ?= 40
 export ECO_HOLD_PORT_CELLS ?= BUFx2_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 22 71 HB3xp67_ASAP7_75t_R 34 94 HB4xp67_ASAP7_75t_R 42 117

@@ -61,9 +61,13 @@ export SPINE_STEP_PS = 14
 # 40 ps ahead of the slices' at SS. With the port buffers, which add their delay to the
 # ports' paths both ways, a lead of 40 ps left the slices' egress space outputs 10.5 ps
 # short of setup at SS and their egress data inputs 9.6 ps short of hold at FF; at 28 ps
-# both came within 8 ps, and the ECO rounds closed them.
+# both came within 8 ps, and the ECO rounds closed them, but the clock tree step then put
+# a delay before the taps' tree (the register tree's delays step by about 15 ps), which
+# made the slices' clocks 18 ps later. With the port buffers on the outputs, whose hold
+# at FF then stood 20 ps or more above zero in the top's frame, the lead is 15 ps: in the
+# trials the tree step ended 18 to 21 ps ahead, with no delay before the taps' tree.
 ifeq ($(TOP_PORT_BUFFERS),1)
-export TOP_CLOCK_LEAD_PS = 28
+export TOP_CLOCK_LEAD_PS = 15
 else
 export TOP_CLOCK_LEAD_PS = 40
 endif
@@ -72,7 +76,8 @@ endif
 ifeq ($(TOP_PORT_BUFFERS),1)
 # The ports run straight to the slices' pins until the ECO clock round, which puts a
 # buffer on each, inputs and outputs, in the margins' rows level with its port; an output
-# that misses setup at SS gets the buffer's SLVT twin in the setup round. Endpoints under
+# that misses setup at SS gets the buffer's SLVT twin in the setup round, and so does an
+# input whose path misses setup at SS. Endpoints under
 # 2 ps of hold at FF get a delay buffer, and so may slice pins, beside which the margins
 # have rows: sign-off read the top's own input registers 1.5 ps below the flow's figure
 # in the trial.
@@ -80,6 +85,7 @@ export ECO_PORT_BUFFERS = 1
 export ECO_PORT_OUTPUTS = 1
 export ECO_PORT_BUFFER = BUFx4f_ASAP7_75t_L
 export ECO_PORT_BUFFER_FAST = BUFx4f_ASAP7_75t_SL
+export ECO_PORT_INPUTS_FAST = 1
 export ECO_HOLD_MARGIN = 2
 export ECO_HOLD_BLOCK_PINS = 1
 else
