@@ -321,3 +321,98 @@ Slew, capacitance and fanout all pass. Flat timing: setup +3.5 ps at SS, hold
 +3.1 ps at FF and +13.0 ps at SS, insertion 644.9 ps, skew 106.6 ps at SS and
 78.1 ps at FF. The rules check: 11 clock trunk pieces off M6-M7 (was 16),
 padding and M7 tracks clean.
+
+Port buffers with less hold kept in the slice
+---------------------------------------------
+
+Two more trials of ``TOP_PORT_BUFFERS = 1``, each a full rebuild of the top on
+a work tree of its own (8 threads, CPUs 5 to 10), with the main layout left as
+it was.
+
+Where the two timing frames part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the first trial's database (commit ``0bc1e9f``) every egress input port was
+timed twice: in the top's own frame (the flow's extraction with the slices'
+timing models, one corner a session, as sign-off times the top) and in flat
+timing (both netlists). The two differ by the same amount on every port:
+setup at SS reads 21.4 ps better in the top's frame and hold at FF 8.0 ps
+worse. The top's constraints count the port budgets from the mean clock
+arrival of the registers; with the slices as models those are the top's own
+registers, which the flow brings in ahead of the slices' (the lead), while in
+flat timing they are all registers, nearly all of them in the slices. The
+ports that missed setup in flat timing fell in two groups:
+
+- ``egr_port`` bits into a slice's ``u_classify.in_accept`` register: in flat
+  timing the window (setup at SS plus hold at FF) was 0.7 ps for
+  ``egr_port[9]``, which carried a top delay cell of 28 ps at SS, and 18 to
+  29 ps for five others. The slice itself gives this path 23 ps of setup and
+  24 ps of hold (its own timing, one corner a session).
+- ``egr_bytes`` and ``egr_data`` bits (setup -14.3 to -0.2 ps) with 40 to
+  107 ps of hold at FF: the slice's ECO round had given its egress inputs 40
+  ps of hold at FF, which with the port buffer's own delay left far more than
+  the top needs.
+
+Second trial: the slice keeps 20 ps of hold, the lead is 15 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's ECO round then added 162 delay cells instead of 2,825; the slice's
+worst setup and hold at each corner were unchanged (+12.1 ps at SS, +8.5 ps
+at FF, one corner a session). The top's tree step ended with the registers'
+mean 21.2 ps ahead of the slices' and no delay before the taps' tree. Results:
+the flow's own timing SS setup -5.4 ps and FF hold +2.7 ps; flat timing setup
+-5.9 ps (``egr_port[29]`` into ``u_slice7``'s accept register), hold at FF
+-1.8 ps (``egr_data[4681]`` into a write buffer entry of ``u_slice4``),
+insertion 655.8 ps, skew 112.0 and 78.5 ps; the rules check passed.
+
+The slices' clocks came 11 ps later than on the main layout. Traced tap by
+tap, the taps' tree was the same up to its first level, and the wire from
+``clkbuf_0_slice_clock`` to ``clkbuf_1_0_0_slice_clock`` (365 um of M7 in
+both) took 41.3 ps against 29.2 ps: a signal net ran beside it on the next M7
+track for 173 um at the minimum spacing, although the tree's net carries the
+tree builder's rule of twice the spacing.
+
+Third trial: SLVT on the slice's egress paths, faster input port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the settings of commit ``b94ab4a``: the slice's egress paths with under
+45 ps of setup took SLVT cells in its setup round (24 cells, among them the
+input buffer of the accept path), input port buffers on paths that miss setup
+take their SLVT twin, and held egress inputs at the top keep 6 ps of hold at
+FF (flat timing had read up to 4.5 ps less than the flow). The top's
+synthesis ran again on the new slice views, and placement read -77.8 ps (the
+timestamp unit's counter, ``u_ts_unit.load`` to ``u_ts_unit.now[51]``), which
+global routing's repair brought to -26.5 ps. Results: the flow's own timing SS
+setup +1.3 ps and FF hold +3.4 ps (no input port missed setup in the flow's
+frame, so none took the faster twin); flat timing setup -4.7 ps
+(``egr_port[9]`` into ``u_slice2``'s accept register; ``pcs_ready[2]`` and
+``pcs_ready[7]`` -0.9 and -0.1 ps), hold at FF +1.6 ps, insertion 663.0 ps
+(the taps up to 373.2 ps, 23 delays added to bring the others to the latest),
+skew 109.1 and 80.0 ps; the rules check passed. Sign-off was not run on
+either trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - main layout (commit 941bfa4, no port buffers)
+     - second trial
+     - third trial (commit b94ab4a)
+   * - flow's own setup at SS / hold at FF
+     - +15.4 / +5.5
+     - -5.4 / +2.7
+     - +1.3 / +3.4
+   * - flat timing: setup at SS / hold at FF
+     - +6.3 / +7.0
+     - -5.9 / -1.8
+     - -4.7 / +1.6
+   * - flat timing: insertion (limit 650)
+     - 644.0
+     - 655.8
+     - 663.0
+
+So the option stays off. What stands in the way: the accept path's window in
+flat timing, which the port buffer narrows by about 11 ps and which needs the
+slice's ``u_classify.in_accept`` cone a few ps faster inside the slice (a
+slice rebuild), and the taps' tree, whose latency moves by 10 to 20 ps with the
+wires beside its M7 trunk.

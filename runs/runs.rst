@@ -249,3 +249,23 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 489,358 with the slice macros
      - top_clock.rst, signoff.rst
+   * - port buffers, the slice keeping 20 ps of egress hold, lead 15 ps (second trial of TOP_PORT_BUFFERS = 1, not kept)
+     - mactx_top
+     - final database, routed
+     - -5.4 in the flow's SS report; -5.9 (flat timing)
+     - not run
+     - +2.7 in the flow's FF report; -1.8 at FF (flat timing)
+     - none
+     - 0 (router)
+     - not kept
+     - port_buffers.rst
+   * - the same with SLVT on the slice's egress paths and faster input port buffers (third trial, commit b94ab4a, not kept)
+     - mactx_top
+     - final database, routed
+     - +1.3 in the flow's SS report; -4.7 (flat timing)
+     - not run
+     - +3.4 in the flow's FF report; +1.6 at FF (flat timing)
+     - none
+     - 0 (router)
+     - 492,071 with the slice macros
+     - port_buffers.rst

@@ -67,12 +67,14 @@ repeater trials). The open items, all at the top:
   port and the logic, and 18,400 top ports run straight to slice pins, since
   the margins beside the slices have no rows. The flow can put them in
   (`make final-top TOP_PORT_BUFFERS=1`): rows in the margins for the port
-  buffers alone, back in the first ECO round. In that trial sign-off's port
-  buffer item, setup (+1.0 ps) and hold (+1.9 ps) passed, but flat timing
-  across the hierarchy missed setup by 19.3 ps on the egress inputs, which
-  the buffer makes 21 ps slower, and clock insertion by 12.3 ps, so the
-  option is off. Closing it needs the slice's egress inputs about 20 ps
-  faster inside the slice.
+  buffers alone, back in the first ECO round, with a slice that keeps less
+  hold at its egress inputs and SLVT cells on its tight egress paths. In its
+  third trial the flow's own timing met setup (+1.3 ps) and hold (+3.4 ps),
+  but flat timing across the hierarchy missed setup by 4.7 ps on a slice's
+  accept register, whose window the port buffer narrows, and clock insertion
+  by 13 ps (663.0 ps), where the taps' tree moves by 10 to 20 ps with the
+  wires beside its M7 trunk, so the option is off (see the port buffer
+  record).
 - The top bench catches 24 of 30 mutants. Of the six survivors, three change
   no output, and the other three can't be reached through the top's ports
   within a bench's run (see the pending list).
