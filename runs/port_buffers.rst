@@ -387,7 +387,11 @@ setup +1.3 ps and FF hold +3.4 ps (no input port missed setup in the flow's
 frame, so none took the faster twin); flat timing setup -4.7 ps
 (``egr_port[9]`` into ``u_slice2``'s accept register; ``pcs_ready[2]`` and
 ``pcs_ready[7]`` -0.9 and -0.1 ps), hold at FF +1.6 ps, insertion 663.0 ps
-(the taps up to 373.2 ps, 23 delays added to bring the others to the latest),
+(the taps up to 373.2 ps, 23 delays added to bring the others to the latest;
+traced to ``u_slice2/clk_gated``, the wire from ``clkbuf_2_1__f_slice_clock`` to
+``clkbuf_leaf_2_slice_clock`` took 41.9 ps against 29.2 ps on the main layout,
+with 36.5 um of M6 on its way against 5.1 um; an M7 track beside a
+taps' tree net held no signal wire in this trial),
 skew 109.1 and 80.0 ps; the rules check passed. Sign-off was not run on
 either trial.
 
@@ -414,5 +418,5 @@ either trial.
 So the option stays off. What stands in the way: the accept path's window in
 flat timing, which the port buffer narrows by about 11 ps and which needs the
 slice's ``u_classify.in_accept`` cone a few ps faster inside the slice (a
-slice rebuild), and the taps' tree, whose latency moves by 10 to 20 ps with the
-wires beside its M7 trunk.
+slice rebuild), and the taps' tree, one of whose wires came about 12 ps slower
+in each trial than on the main layout.

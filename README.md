@@ -72,8 +72,8 @@ repeater trials). The open items, all at the top:
   third trial the flow's own timing met setup (+1.3 ps) and hold (+3.4 ps),
   but flat timing across the hierarchy missed setup by 4.7 ps on a slice's
   accept register, whose window the port buffer narrows, and clock insertion
-  by 13 ps (663.0 ps), where the taps' tree moves by 10 to 20 ps with the
-  wires beside its M7 trunk, so the option is off (see the port buffer
+  by 13 ps (663.0 ps), where one wire of the taps' tree came about 12 ps
+  slower than on the main layout, so the option is off (see the port buffer
   record).
 - The top bench catches 24 of 30 mutants. Of the six survivors, three change
   no output, and the other three can't be reached through the top's ports
