@@ -49,11 +49,25 @@ check passes at the top (no trunk piece, padding and M7 tracks clean), and
 flat timing gives setup +6.3 ps at SS, hold +7.0 ps at FF and +19.1 ps at SS,
 insertion 644.0 ps, skew 105.7 ps at SS and 73.8 ps at FF.
 
+The timing audit, with fifteen times the default time-outs (``patience =
+15``; CPUs 0 to 5 with ``-j 6`` until 09:02 and CPUs 0 to 4 after, shared
+from 11:00 with the test command's mutants), ended after 157 minutes::
+
+    clocks,sdc,constrained,exceptions (157 minutes)
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+            note: timed by set_max_delay alone, with no port budget: rst_n, tod_rst_n
+    PASS  sdc          21 of 21 items passed
+    figures: timed_endpoints=75752 exceptions=13 excepted_endpoints=548 max_delays_ns=0.7407
+
+It wrote facts for each of the 18,831 ports in the functional and the shift
+mode at SS: the first two kinds for every port in about 80 minutes, the last
+two in about 75 more. This is the first routed top on which the audit ended,
+and its ``tool:`` row has left the pending list.
+
 Not run on this layout: mutants (the RTL and the bench are those of the run
-below, 24 of 30) and DRC (over 10 hours). The timing audit (clocks, sdc,
-constrained, exceptions) was started again with fifteen times the default
-time-outs (CPUs 0 to 5, ``-j 6``), and was still writing its facts port by
-port when this record was written.
+below, 24 of 30) and DRC (over 10 hours).
 
 Top, layout of commit 0b4772c, in groups of checks
 ---------------------------------------------------

@@ -19,11 +19,10 @@ of its bench, and its power and drop checks stop on the locked limits (see below
 whole sign-off run of the top does not fit this machine's memory, so the top
 is signed off in groups of checks, one group at a time. Every group has run on
 the present layout except the mutants (the RTL and the bench are those of
-their last run), DRC, which reads 1,088 windows at the top and would
-take over 10 hours, and the timing audit of clocks, constraints and
-exceptions, which writes facts port by port for the top's 18,831 ports and
-had not finished after 130 minutes on an earlier layout (it runs again on this
-one with longer time-outs). The figures below come from local runs
+their last run) and DRC, which reads 1,088 windows at the top and would
+take over 10 hours. The timing audit of clocks, constraints and exceptions,
+which writes facts port by port for the top's 18,831 ports, passed on this
+layout after 157 minutes, with fifteen times the default time-outs. The figures below come from local runs
 on the layout that commit `941bfa4` builds on 8 threads, except where a row
 names another run (records in [runs/](runs/)). Figures that rest on the typical-only SRAM views are
 estimates.
@@ -90,15 +89,10 @@ repeater trials). The open items, all at the top:
   so the top runs in groups of checks (`make signoff`). DRC at the top reads
   1,088 windows and would take over 10 hours; it was stopped after 35 windows
   and has not been run to the end on any top layout.
-- The timing audit (clocks, constraints, exceptions) of the routed top writes
-  facts for each of the top's 18,831 ports; after 126 minutes it had written
-  the last two kinds for 7,151 of them, so it can't end within a working
-  session (listed as a `tool:` row). It has not finished on any routed top;
-  the early run on the placed top passes the constraint and exception checks
-  (CI runs it), and the top's timing checks themselves (setup, hold, corners,
-  electrical) ran and are reported above.
 
-The clock trunk rule at the top, open until this layout (11 short pieces
+The timing audit of the routed top (clocks, constraints, exceptions), a tool
+item until this layout, ended on it and passed with fifteen times the default
+time-outs. The clock trunk rule at the top, open until this layout (11 short pieces
 below M6 on five trunk nets), was closed by a stage after the ECO rounds that
 routes such nets again with the signal wires beside their pins and moves a
 tree buffer out from under the channels' M6 supply straps (see the top clock
