@@ -66,8 +66,16 @@ mode at SS: the first two kinds for every port in about 80 minutes, the last
 two in about 75 more. This is the first routed top on which the audit ended,
 and its ``tool:`` row has left the pending list.
 
-Not run on this layout: mutants (the RTL and the bench are those of the run
-below, 24 of 30) and DRC (over 10 hours).
+The test command (``.ci/run``) on a clean clone of commit ``b94ab4a`` (the
+port buffer option's third settings, off), with an empty HOME, passed in 69
+minutes on a shared machine, and its flow built both levels' final databases
+byte for byte as the ones above. Its mutants part ran the top's mutants on the
+same RTL and bench::
+
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Not run on this layout: DRC (over 10 hours).
 
 Top, layout of commit 0b4772c, in groups of checks
 ---------------------------------------------------

@@ -18,9 +18,9 @@ the port buffers that sign-off asks for on 18,400 ports and the mutant score
 of its bench, and its power and drop checks stop on the locked limits (see below). A
 whole sign-off run of the top does not fit this machine's memory, so the top
 is signed off in groups of checks, one group at a time. Every group has run on
-the present layout except the mutants (the RTL and the bench are those of
-their last run) and DRC, which reads 1,088 windows at the top and would
-take over 10 hours. The timing audit of clocks, constraints and exceptions,
+the present layout except DRC, which reads 1,088 windows at the top and would
+take over 10 hours (the mutants ran in the test command's run of commit
+`b94ab4a`, whose flow builds the same layout). The timing audit of clocks, constraints and exceptions,
 which writes facts port by port for the top's 18,831 ports, passed on this
 layout after 157 minutes, with fifteen times the default time-outs. The figures below come from local runs
 on the layout that commit `941bfa4` builds on 8 threads, except where a row
