@@ -420,3 +420,28 @@ flat timing, which the port buffer narrows by about 11 ps and which needs the
 slice's ``u_classify.in_accept`` cone a few ps faster inside the slice (a
 slice rebuild), and the taps' tree, one of whose wires came about 12 ps slower
 in each trial than on the main layout.
+
+Fourth trial: a tighter egress budget for the slice's accept path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On a work tree with the settings of commit ``b94ab4a`` and one constraint
+changed (not committed): the slice's ``egr_valid`` and ``egr_port`` inputs got
+a maximum input delay of 360 ps instead of 340, so that the slice's flow works
+for the 20 ps that the port buffer and the top's frame take. The slice, rebuilt
+from synthesis (16 minutes on CPUs 5 to 14), met its own timing at both
+corners (one corner a session: setup +10.5 ps at SS, hold +10.3 ps at FF);
+its ECO rounds added 241 delay cells and gave 70 cells SLVT. Its accept path
+from ``egr_port`` to ``u_classify.in_accept`` then read +30.9 ps of setup
+against 360 ps, that is +50.9 ps against the former 340 (was +23.0), and
++18.2 ps of hold at FF (was +24.4): the window grew from 47 to 69 ps, more
+than the port buffer's 11 ps.
+
+The top built on that slice (8 minutes, CPUs 5 to 14) did not come out well,
+for reasons that were not looked into in this session: the tree step put the
+slices' taps about 28 ps later than in the other trials (slices' mean 683.7
+ps against 653.5 to 655.9), and flat timing read insertion 719.8 ps, skew
+140.6 ps at SS and setup -33.3 ps on the top's own pause request inputs
+(``egr_pfc_valid`` into ``u_pfc_gen``), with hold +4.7 ps at FF. No egress
+input into a slice was among the worst setup paths. The trial points to a
+slice built with the tighter accept budget as the way to close the accept
+path; the taps' tree of such a top still has to be understood.

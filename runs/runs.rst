@@ -269,3 +269,13 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 492,071 with the slice macros
      - port_buffers.rst
+   * - the third trial's settings with the slice's egr_valid and egr_port budget at 360 ps (fourth trial, work tree, not kept)
+     - mactx_top
+     - final database, routed
+     - -11.9 in the flow's SS report; -33.3 (flat timing)
+     - not run
+     - +0.9 in the flow's FF report; +4.7 at FF (flat timing)
+     - none
+     - 0 (router)
+     - 492,226 with the slice macros
+     - port_buffers.rst
