@@ -10,9 +10,8 @@ ir_drop_pct = 2.1              # the top's share of the 2.5% static drop
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram7_64x256 = 4.0
-macro_mw.fakeregfile_64x64 = 2.0
+# The memories stand inside the hardened slices, whose limits give their power (4 mW and
+# 2 mW); the top counts each slice with its own run's power.
 
 [[timing.clock]]
 name = "clk"
