@@ -41,12 +41,18 @@ FORCE:
 
 stamps = $(patsubst %,$(HASH)/%.sha,$(1))
 
-# Floorplan check and its own test on a bad floorplan
+# Floorplan check and its own tests on bad floorplans
 check-floorplan:
 	python3 flow/check_floorplan.py $(BUILD)/mactx_slice/3_place.def flow/config/mactx_slice.mk \
-	    --floorplan $(BUILD)/mactx_slice/2_floorplan.def --chains $(BUILD)/mactx_slice/scan_chains.txt
+	    --floorplan $(BUILD)/mactx_slice/2_floorplan.def --chains $(BUILD)/mactx_slice/scan_chains.txt --pending $(PENDING)
 	python3 flow/check_floorplan.py $(BUILD)/mactx_top/3_place.def flow/config/mactx_top.mk \
 	    --chains $(BUILD)/mactx_top/scan_chains.txt --block-lef $(BUILD)/mactx_slice/mactx_slice.lef
+
+# $(call floorplan_case,PERCENT,PENDING) checks the test floorplan at that utilization
+# and keeps its utilization lines
+floorplan_case = python3 flow/check_floorplan.py tests/cases/floorplan_util$(1).def flow/config/mactx_slice.mk \
+    --floorplan tests/cases/floorplan_util$(1).def --chains tests/cases/floorplan_bad_chains.txt --pending $(2) \
+    | grep "utilization" | tee $(BUILD)/check_floorplan_util.log
 
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)
@@ -56,6 +62,19 @@ check-floorplan-selftest:
 	else \
 	    cat $(BUILD)/check_floorplan_selftest.log; echo "check_floorplan failed the bad floorplan, as it must"; \
 	fi
+	@$(call floorplan_case,50,/dev/null); \
+	grep -q "^FAIL  utilization at the floorplan 50.0% against the specification's 57%" $(BUILD)/check_floorplan_util.log \
+	    || { echo "check_floorplan passed a slice at 50% with no pending row"; exit 1; }
+	@$(call floorplan_case,50,tests/cases/floorplan_pending.txt); \
+	grep -q "^open  utilization at the floorplan 50.0% .*listed as mactx_slice/start_utilization" $(BUILD)/check_floorplan_util.log \
+	    || { echo "check_floorplan did not take the pending row of a slice at 50%"; exit 1; }
+	@$(call floorplan_case,57,/dev/null); \
+	grep -q "^pass  utilization at the floorplan 57.0% against the specification's 57%" $(BUILD)/check_floorplan_util.log \
+	    || { echo "check_floorplan failed a slice at 57%"; exit 1; }
+	@$(call floorplan_case,57,tests/cases/floorplan_pending.txt); \
+	grep -q "^FAIL  utilization at the floorplan 57.0% .*remove the row" $(BUILD)/check_floorplan_util.log \
+	    || { echo "check_floorplan passed a pending row of a slice at 57%"; exit 1; }
+	@echo "check_floorplan failed the slice at 50% without a pending row and the stale row at 57%, as it must"
 
 ifdef LEVEL
 include flow/config/common.mk
@@ -230,9 +249,11 @@ signoff:
 	$(MAKE) final-slice
 	signoff run signoff/mactx_slice.toml --out $(BUILD)/signoff/mactx_slice
 	$(MAKE) check-rules LEVEL=mactx_slice
+	$(MAKE) check-slvt LEVEL=mactx_slice
 	$(MAKE) final-top
 	status=0; for group in $(TOP_SIGNOFF_GROUPS); do \
 	    signoff run signoff/mactx_top.toml --only $$group --out $(BUILD)/signoff/mactx_top_$${group%%,*} || status=1; \
 	done; exit $$status
 	$(MAKE) check-rules LEVEL=mactx_top
+	$(MAKE) check-slvt LEVEL=mactx_top
 	$(MAKE) check-flat LEVEL=mactx_top

@@ -68,7 +68,8 @@ ci-early:
 	signoff run signoff/mactx_slice.toml --early $(BUILD)/mactx_slice/3_place.def --out $(CI_OUT)/slice_early
 	signoff run signoff/mactx_top.toml --early $(BUILD)/mactx_top/3_place.def --out $(CI_OUT)/top_early
 
-# The project's own checks and their tests on bad inputs
+# The project's own checks and their tests on bad inputs. The SLVT share is read from the
+# synthesized netlists and from the final routed ones, which the limit holds.
 ci-checks:
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-selftest
@@ -83,6 +84,8 @@ ci-checks:
 	$(MAKE) check-equiv-selftest
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_slice/1_synth.v
 	$(MAKE) check-slvt NETLIST=$(BUILD)/mactx_top/1_synth.v
+	$(MAKE) check-slvt LEVEL=mactx_slice
+	$(MAKE) check-slvt LEVEL=mactx_top
 	python3 signoff/scripts/placed_timing.py $(BUILD)/mactx_slice/3_place_report.txt $(BUILD)/mactx_top/3_place_report.txt
 	$(MAKE) placed-timing-selftest
 	$(MAKE) check-idle-power

@@ -5,8 +5,21 @@ import argparse
 import os
 import re
 import sys
+from pathlib import Path
 
 EDGE_TOLERANCE = 1.0  # um from the die edge at which a pin counts as on it
+
+# The specification's starting utilization of a slice. It is not read from the settings,
+# so that a change of the setting shows here as a miss.
+START_UTILIZATION = 57.0
+UTILIZATION_TOLERANCE = 1.0  # points, for the outline's snap to whole rows and sites
+
+
+def pending_keys(path):
+    if not path.exists():
+        return set()
+    rows = [line.split() for line in path.read_text().splitlines()]
+    return {row[0] for row in rows if row and not row[0].startswith("#")}
 
 
 def read_settings(path):
@@ -80,13 +93,24 @@ class Def:
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
 
     def expect(self, ok, what):
         print(("pass  " if ok else "FAIL  ") + what)
         if not ok:
             self.failures += 1
+
+    def target(self, ok, key, what):
+        """A target of the specification, whose miss may stand in the pending list under key."""
+        listed = key in self.pending
+        if ok and listed:
+            self.expect(False, f"{what}, met but listed as {key}; remove the row")
+        elif not ok and listed:
+            print(f"open  {what}, listed as {key}")
+        else:
+            self.expect(ok, what)
 
 
 def box_of(component, sizes):
@@ -202,8 +226,15 @@ def check_slice(check, layout, sizes, settings, floorplan):
                  f"outline {width:.1f} x {height:.1f} um, height over width {height / width:.3f} (set {aspect})")
     if floorplan:
         used, _ = utilization(floorplan, sizes)
-        target = float(settings["CORE_UTILIZATION"])
-        check.expect(abs(used - target) <= 1.0, f"utilization at the floorplan {used:.1f}% (target {target:.0f}% within a point)")
+        setting = float(settings["CORE_UTILIZATION"])
+        check.expect(abs(used - setting) <= UTILIZATION_TOLERANCE,
+                     f"utilization at the floorplan {used:.1f}% against the setting's {setting:g}% "
+                     f"(within {UTILIZATION_TOLERANCE:g} point)")
+        check.target(abs(used - START_UTILIZATION) <= UTILIZATION_TOLERANCE, f"{settings['DESIGN']}/start_utilization",
+                     f"utilization at the floorplan {used:.1f}% against the specification's {START_UTILIZATION:g}% "
+                     f"(within {UTILIZATION_TOLERANCE:g} point)")
+    else:
+        check.expect(False, "utilization: no floorplan DEF given")
 
     # Memories: bank 0 north and bank 1 south, groups west to east, every pin edge facing
     # west to a channel of its own
@@ -322,6 +353,7 @@ def main():
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the utilization")
     parser.add_argument("--chains", required=True, help="scan chain report of the placement")
     parser.add_argument("--block-lef", action="append", default=[], help="LEF of a hardened block")
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -331,7 +363,7 @@ def main():
                                                  "fakeregfile_64x64.lef")]
     sizes = read_lef_sizes(lefs + args.block_lef)
     layout = Def(args.placed)
-    check = Check()
+    check = Check(pending_keys(args.pending))
     print(f"{settings['DESIGN']}: {args.placed}")
     if settings["DESIGN"] == "mactx_slice":
         check_slice(check, layout, sizes, settings, Def(args.floorplan) if args.floorplan else None)

@@ -88,3 +88,38 @@ Rule checks on the placed databases at commit eae9870: padding 0 violations
 (52,946 padded cells in the slice, 20,056 at the top), reserved M7 tracks 0
 violations (1,312 of 5,245 reserved, no M7 wiring yet). The clock-trunk rule
 fails as "not routed", since no tree is built yet.
+
+Slice at 57% again
+------------------
+
+The requirements start a slice at 57% utilization, and the flow starts it at
+50%. We ran the slice again at 57% (``CORE_UTILIZATION = 57``, RTL of commit
+``7b3b85a``, work tree, 8 threads) to global routing, and compared it with the
+slice at 50% on the RTL of the present layout, at the same stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - setting
+     - die (um)
+     - utilization, floorplan / global route
+     - die over what detailed routing fills
+     - tracks over 115%
+     - worst slack at global route, SS / FF
+   * - 57%
+     - 326.2 x 162.0
+     - 56.9% / 62.6%
+     - 19%, up to 144%
+     - 23,368
+     - +11.4 / +20.0 ps
+   * - 50%
+     - 348.6 x 172.8
+     - 49.9% / 54.7%
+     - 6%, up to 130%
+     - 4,000
+     - +20.8 / +19.8 ps
+
+Timing is met at global route in both, but at 57% the router's estimate puts
+a fifth of the die over what detailed routing fills, about four times the
+share at 50%, so detailed routing was not started. The slice stays at 50%, and
+the floorplan check lists the miss against the specification's 57%.

@@ -59,13 +59,35 @@ check-rules-selftest:
 	@echo "check-rules-selftest: the bad cases failed as they must"
 
 # SLVT share
-check-slvt:
-	@test -n "$(NETLIST)" || { echo "check-slvt: give NETLIST=FILE"; exit 2; }
-	$(PYTHON) signoff/scripts/slvt_share.py $(NETLIST) --limit 25
+# LEVEL alone checks the level's final routed netlist, which the limit holds, and a miss
+# there can stand in the pending list as LEVEL/slvt_share. The top's netlist holds the
+# slices as blocks, which are listed apart and not counted, since each slice's own
+# cells are counted in its own final netlist.
+SLVT_NETLIST = $(or $(NETLIST),$(BUILD)/$(LEVEL)/final/$(LEVEL).v)
+slvt_label = $(if $(NETLIST),$(NETLIST),$(SLVT_NETLIST) (final netlist of $(LEVEL)))
 
+check-slvt:
+	@test -n "$(NETLIST)$(rules_$(LEVEL))" || { echo "check-slvt: give NETLIST=FILE, LEVEL=mactx_slice or LEVEL=mactx_top"; exit 2; }
+	@echo "check-slvt: $(slvt_label)"
+	@$(PYTHON) signoff/scripts/slvt_share.py $(SLVT_NETLIST) --limit 25; \
+	status=$$?; key="$(LEVEL)/slvt_share"; \
+	if [ -z "$(NETLIST)" ] && grep -q "^$$key " $(PENDING); then \
+	    if [ $$status -eq 1 ]; then echo "check-slvt: open, listed as $$key"; exit 0; fi; \
+	    if [ $$status -eq 0 ]; then echo "check-slvt: $$key is listed but the share is met; remove the row"; exit 1; fi; \
+	fi; \
+	exit $$status
+
+# The routed top's case is over the limit only while its taps and slice blocks are left out
 check-slvt-selftest:
+	@mkdir -p $(CHECKS_BUILD)
 	@$(PYTHON) signoff/scripts/slvt_share.py tests/cases/slvt_share_bad.v --limit 25; \
 	test $$? -eq 1 || { echo "check-slvt-selftest: the 30% netlist passed"; exit 1; }
+	@$(PYTHON) signoff/scripts/slvt_share.py tests/cases/slvt_share_final_top.v --limit 25 > $(CHECKS_BUILD)/slvt_final_top.log; \
+	status=$$?; cat $(CHECKS_BUILD)/slvt_final_top.log; \
+	test $$status -eq 1 \
+	    && grep -q "mactx_top: 3 SLVT of 10 standard cells" $(CHECKS_BUILD)/slvt_final_top.log \
+	    && grep -q "not standard cells: mactx_slice 8" $(CHECKS_BUILD)/slvt_final_top.log \
+	    || { echo "check-slvt-selftest: the routed top at 30% passed, or counted its taps or slices"; exit 1; }
 	@$(PYTHON) signoff/scripts/slvt_share.py tests/cases/slvt_share_truncated.v --limit 25; \
 	test $$? -eq 2 || { echo "check-slvt-selftest: the cut netlist was not refused"; exit 1; }
 	@echo "check-slvt-selftest: the bad cases failed as they must"
