@@ -69,7 +69,10 @@
       "+test=control",
       "+test=sleep",
       "+test=resets",
-      "+test=regs"
+      "+test=regs",
+      "+test=discard_sleep",
+      "+test=close_wake",
+      "+test=remove_asleep"
     ]
   },
   "spec": "doc/interface.rst",

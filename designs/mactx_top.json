@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=tod_handshake",
       "+test=errors",
-      "+test=packed"
+      "+test=packed",
+      "+test=pfc_quanta"
     ]
   },
   "spec": "doc/interface.rst",

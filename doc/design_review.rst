@@ -154,7 +154,7 @@ covers it. Bench runs are named by level and run (slice ``jumbo``, top ``pfc``).
        when it is decided, so the read pipeline also reports that slot busy
        from the decision on; without that, the top's workload run lost a
        frame's FCS tail.
-     - slice ``sleep``, ``control``; top ``workload``
+     - slice ``sleep``, ``control``, ``discard_sleep``; top ``workload``
    * - R16
      - A sleeping slice loses the first beat of a PAUSE frame, because
        ``ctl_ready`` was a register on the gated clock and stayed high.
@@ -175,4 +175,4 @@ covers it. Bench runs are named by level and run (slice ``jumbo``, top ``pfc``).
        error lane of its open frame.
      - medium
      - Removal takes two steps, with a closing slot for each removed port.
-     - slice ``control``
+     - slice ``control``, ``close_wake``, ``remove_asleep``

@@ -4,8 +4,10 @@
 // slot request of the next cycle. An apply marks the ports that the shadow
 // drops as removing, and every slot of a removing port is a closing slot. Once
 // each of them has had one, the shadow becomes active at the next wrap of the
-// pointer, so the following request takes its entry 0. The same request also
-// starts a PCS_LATENCY delay line that gives pcs_valid and pcs_port.
+// pointer, so the following request takes its entry 0. A closing slot counts
+// only if it enters the read pipeline, which does its closing work. The same
+// request also starts a PCS_LATENCY delay line that gives pcs_valid and
+// pcs_port.
 module mactx_calendar
   import mactx_pkg::*;
 (
@@ -31,7 +33,7 @@ module mactx_calendar
 
     // slots
     input  logic                         pcs_ready,
-    input  logic                         awake,
+    input  logic                         running,
     output logic                         slot_valid,
     output logic [3:0]                   slot_port,
     output logic                         slot_closing,
@@ -100,6 +102,7 @@ module mactx_calendar
   assign take = pcs_ready;
 
   // Effective calendar
+  logic        entering;
   logic [15:0] closed;
   logic [15:0] slot_onehot;
 
@@ -113,7 +116,7 @@ module mactx_calendar
   assign active_mask   = switched ? shadow_mask : mask_q;
   assign apply_pending = pending_q && !switched;
   assign removing      = switched ? 16'd0 : removing_q;
-  assign closed        = closed_q | (slot_closing ? slot_onehot : 16'd0);
+  assign closed        = closed_q | (entering ? slot_onehot : 16'd0);
 
   // Accepted ports
   // accept holds active_mask & ~removing of the registers. egr_space takes it
@@ -192,7 +195,7 @@ module mactx_calendar
         pending_q  <= 1'b0;
         removing_q <= '0;
       end
-      if (slot_closing) begin
+      if (entering) begin
         closed_q[slot_port] <= 1'b1;
       end
       if (apply) begin
@@ -237,16 +240,15 @@ module mactx_calendar
   assign pcs_port   = line_port[PCS_LATENCY-1];
 
   // Closing slots in the read pipeline
-  // Only slots that reach a running read pipeline are counted: the gated
-  // clock runs in the cycle of slot_valid exactly when awake is high then. A
-  // closing decision that belongs to an earlier apply is not reported as
-  // fresh, so that the control frame store never acts on it.
-  logic       entering;
+  // running is high when the gated clock takes the slot in stage 1 on to
+  // stage 2: awake is high, and it is not the first edge after a wake, which
+  // drops that slot. A closing decision that belongs to an earlier apply is
+  // not reported as fresh, so that the control frame store never acts on it.
   logic [3:0] outstanding;
   logic [3:0] outstanding_next;
   logic [3:0] stale;
 
-  assign entering = slot_closing && awake;
+  assign entering = slot_closing && running;
 
   always_comb begin
     outstanding_next = outstanding;

@@ -33,6 +33,9 @@ module mactx_context
     output logic                       field_crc_valid,
     output logic [31:0]                field_spill,
 
+    // Stage 4: the decided context of the slot there
+    output port_context_t              plan_context,
+
     // Stage 10: write-back
     input  logic [31:0]                write_field,
 
@@ -72,6 +75,8 @@ module mactx_context
       decided[n] <= decided[n-1];
     end
   end
+
+  assign plan_context = decided[4];
 
   // Macro
   // the macro's top bits are spare

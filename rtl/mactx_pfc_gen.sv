@@ -258,6 +258,8 @@ module mactx_pfc_gen (
     logic       frame_mode;
     logic [7:0] frame_paused;
     logic [7:0] frame_enable;
+    logic [15:0] frame_quanta;
+    logic [31:0] frame_sa_tail;
 
     // The grant already holds the slice's readiness and its hold, so the
     // start takes no second look at ctl_ready.
@@ -285,10 +287,15 @@ module mactx_pfc_gen (
             frame_mode <= pfc_mode;
             frame_paused <= paused[grant_port];
             frame_enable <= paused[grant_port] | requested[grant_port];
+            frame_quanta <= pfc_quanta;
+            frame_sa_tail <= mac_sa[31:0];
         end
     end
 
     // beat contents, byte 0 in the low bits
+    // Beat 0 is sent in the cycle of start and reads the registers directly;
+    // the later beats take the values registered then, so that a register
+    // write during a frame never splits it.
     logic [7:0]  sa [6];
     logic [7:0]  sa_last;
     logic [15:0] opcode;
@@ -297,13 +304,15 @@ module mactx_pfc_gen (
     logic [63:0] beat_data;
 
     always_comb begin
-        for (int k = 0; k < 6; k++)
+        for (int k = 0; k < 2; k++)
             sa[k] = mac_sa[47-8*k -: 8];
+        for (int k = 2; k < 6; k++)
+            sa[k] = frame_sa_tail[31-8*(k-2) -: 8];
         sa_last = sa[5] + {1'b0, frame_port};
         opcode = frame_mode ? 16'h0101 : 16'h0001;
-        pause_time = (frame_paused != 8'd0) ? pfc_quanta : 16'd0;
+        pause_time = (frame_paused != 8'd0) ? frame_quanta : 16'd0;
         for (int c = 0; c < 8; c++)
-            class_time[c] = frame_paused[c] ? pfc_quanta : 16'd0;
+            class_time[c] = frame_paused[c] ? frame_quanta : 16'd0;
 
         case (start ? 3'd0 : beat)
             3'd0: beat_data = {sa[1], sa[0], 8'h01, 8'h00, 8'h00, 8'hC2, 8'h80, 8'h01};

@@ -372,6 +372,7 @@ module mactx_read_pipe
   logic        field_crc_valid;
   logic [31:0] field_spill;
   logic [31:0] write_field;
+  port_context_t plan_context;
 
   mactx_context u_context (
       .clk_gated       (clk_gated),
@@ -386,9 +387,26 @@ module mactx_read_pipe
       .field_crc       (field_crc),
       .field_crc_valid (field_crc_valid),
       .field_spill     (field_spill),
+      .plan_context    (plan_context),
       .write_field     (write_field),
       .pending_any     (rd_pending)
   );
+
+  // Context write-back
+  // A slot whose decision changes its port's context keeps the slice awake
+  // until its write-back in stage 10, because a wake drops the slots in
+  // flight, and the context macro would keep the old context while the word
+  // pointer has moved on. From stage 4 the decided context is compared with
+  // the one read. In stage 3 the decision is too late in the cycle for that,
+  // so a context that any slot changes counts there: a position other than 1,
+  // an FCS remainder or a frame with no data yet. Every other change comes
+  // with a frame open, buffered words, a control frame or a closing slot,
+  // which keep the slice awake by themselves.
+  logic unsettled;
+  logic slot_busy;
+
+  assign unsettled = s3_context.position != 2'd1 || s3_context.spill || s3_context.no_data;
+  assign slot_busy = plan_busy || plan_context != s4_context;
 
   // Stage 4 results
   lane_plan_t [15:0] s5_plan;
@@ -408,7 +426,7 @@ module mactx_read_pipe
     s5_control_first <= plan_control_first;
     s5_stamp_valid   <= plan_stamp_valid;
     s5_stamp_lane    <= plan_stamp_lane;
-    s5_busy          <= plan_busy;
+    s5_busy          <= slot_busy;
   end
 
   // Stage 5: crossbar selects, replicated for each lane group, and the lane
@@ -596,7 +614,8 @@ module mactx_read_pipe
   // Stage 4 counts too: a slot decided in stage 3 has already cleared its
   // port's pending bit, so without it the slice could stop the clock on the
   // word that carries a frame's last lanes or its FCS remainder.
-  assign rd_busy = (stage_valid[4] && plan_busy) || (stage_valid[5] && s5_busy) || (stage_valid[6] && s6_busy)
+  assign rd_busy = (stage_valid[3] && unsettled)
+                 || (stage_valid[4] && slot_busy) || (stage_valid[5] && s5_busy) || (stage_valid[6] && s6_busy)
                  || (stage_valid[7] && s7_busy) || (stage_valid[8] && delayed_busy[8])
                  || (stage_valid[9] && delayed_busy[9]) || (stage_valid[10] && s10_busy)
                  || output_busy;
@@ -614,13 +633,14 @@ module mactx_read_pipe
   /* verilator lint_on PROCASSINIT */
 
   // The CRC unit keeps step with the slot pipeline, and a port never has three
-  // slots in a row, which the window candidates of stage 2 rely on.
+  // slots in a row, which the window candidates of stage 2 rely on. At a wake
+  // the stages hold the slots of the stopped clock, which that edge drops.
   always_ff @(posedge clk_gated) begin
     if (rst_n && reset_seen) begin
       assert (crc_valid == stage_valid[10]);
       assert (!crc_valid || crc_port == stage_port[10]);
-      assert (!(stage_valid[1] && stage_valid[2] && stage_valid[3]
-                && stage_port[1] == stage_port[2] && stage_port[2] == stage_port[3]));
+      assert (wake || !(stage_valid[1] && stage_valid[2] && stage_valid[3]
+                        && stage_port[1] == stage_port[2] && stage_port[2] == stage_port[3]));
     end
   end
 

@@ -2,8 +2,9 @@
 //
 // Everything here runs on clk, so registers, slot requests and pcs_valid keep
 // going while the datapath clock is stopped. The awake flag is set by activity
-// at the egress and control pins and by reset, and it falls only in a cycle in
-// which every part of the datapath reports empty. It drives clk_req directly.
+// at the egress and control pins, by a pending calendar apply and by reset, and
+// it falls only in a cycle in which every part of the datapath reports empty.
+// It drives clk_req directly.
 module mactx_slice_aon
   import mactx_pkg::*;
 (
@@ -103,6 +104,7 @@ module mactx_slice_aon
 
   // Calendar
   logic                        awake;
+  logic                        awake_before;
   logic                        awake_next;
   logic [4:0]                  shadow_last;
   logic [CAL_ENTRIES-1:0][3:0] shadow_entry;
@@ -134,7 +136,7 @@ module mactx_slice_aon
       .accept_mask     (accept_mask),
       .space_mask      (space_mask),
       .pcs_ready       (pcs_ready),
-      .awake           (awake),
+      .running         (awake && awake_before),
       .slot_valid      (slot_valid),
       .slot_port       (slot_port),
       .slot_closing    (slot_closing),
@@ -169,10 +171,12 @@ module mactx_slice_aon
   end
 
   // Awake
+  // A pending apply wakes the slice, because a removed port's closing slot
+  // must pass the read pipeline to flush the port and reset its context.
   logic empty;
 
   assign empty      = !(write_busy || ctl_busy || rd_busy || rd_pending || calendar_busy);
-  assign awake_next = !rst_n || egr_valid || ctl_valid || (awake && !empty);
+  assign awake_next = !rst_n || egr_valid || ctl_valid || apply_pending || (awake && !empty);
 
   always_ff @(posedge clk) begin
     awake <= awake_next;
@@ -181,7 +185,6 @@ module mactx_slice_aon
   // First datapath edge after a sleep. The read pipeline drops the slots that
   // its stopped stages still hold, because their words were answered by the
   // held idle word while the clock was stopped.
-  logic awake_before;
 
   always_ff @(posedge clk) begin
     awake_before <= awake;

@@ -415,6 +415,8 @@ module mactx_slice_tb;
     end
 
     // egress words
+    if (held != null && held.take_back)
+      held = null;
     if (reset_request) begin
       held = null;
     end else if (held == null) begin
@@ -1560,6 +1562,246 @@ module mactx_slice_tb;
     calendar.shadow[1] = 4;
   endtask
 
+  // Sleep after discarded words and dropped control frames
+  task automatic run_discard_sleep();
+    max_cycles = 8000;
+
+    // Underrun frames of four to six words, whose last byte is in lane 15. Their rest is
+    // discarded, the slice sleeps, and the next two frames of the port must both leave.
+    for (int words = 4; words <= 6; words++) begin
+      tb_frame starved = make_frame(0, 128 * words - random_range(0, 7));
+      tb_word parts[$];
+      tb_word head[$];
+      int waited = 0;
+      starved.may_truncate = 1;
+      starved.truncate_unit = 128;
+      gen.add(starved);
+      while (!gen.idle())
+        parts.push_back(gen.build(0));
+      head.push_back(parts.pop_front());
+      head.push_back(parts.pop_front());
+      send_words(head);
+      wait_cycles(20);
+      foreach (parts[i])
+        parts[i].started.delete();
+      send_words(parts);
+      expected_underruns++;
+      wait_frames_out();
+      expect_sleep();
+      wait_cycles(random_range(0, 20));
+
+      gen.add(make_frame(0, 191));
+      gen.add(make_frame(0, 62));
+      while ((scoreboard.pending_frames() > 0 || !gen.idle() || held != null) && waited < 600) begin
+        @(tick);
+        waited++;
+      end
+      if (scoreboard.ports[0].expect_data.size() > 0) begin
+        fail($sformatf("%0d of the two frames sent after the %0d-word underrun frame never left (first id %0d)",
+                       scoreboard.ports[0].expect_data.size(), words, scoreboard.ports[0].expect_data[0].id));
+        scoreboard.ports[0].expect_data.delete();
+      end
+      drain();
+    end
+
+    // A control frame for a port outside the calendar wakes the slice and is dropped. Once
+    // the slice sleeps, a frame, a control frame, a word taken back or a second dropped
+    // control frame wakes it again, 1 to 12 cycles later.
+    for (int round = 0; round < 48; round++) begin
+      expect_sleep();
+      wait_cycles(random_range(1, 12));
+      void'(send_control(5, 1));
+      wait_control_sent();
+      expect_sleep();
+      wait_cycles(1 + round / 4);
+      case (round % 4)
+        0: gen.add(make_frame(0, random_range(60, 300)));
+        1: void'(send_control(0));
+        2: begin
+          tb_frame frame = make_frame(0, 40);
+          tb_word word = new_word(0);
+          tb_word words[$];
+          put_lanes(word, 0, 4, frame, 0);
+          word.started.push_back(frame);
+          word.take_back = 1;
+          words.push_back(word);
+          send_words(words);
+        end
+        default: void'(send_control(9, 1));
+      endcase
+      wait_control_sent();
+      drain();
+    end
+    expect_sleep();
+    check_counters();
+  endtask
+
+  // Shadow writes and an apply as set_calendar makes them, with `word` presented `offset`
+  // cycles after the cycle in which the CAL_APPLY request enters the slice
+  task automatic apply_with_word(int entries[$], tb_word word, int offset);
+    bit [15:0] removing;
+    int waited = 0;
+    reg_write(CAL_LAST, entries.size() - 1);
+    calendar.shadow_last = entries.size() - 1;
+    foreach (entries[i]) begin
+      reg_write(CAL_ENTRY + i, entries[i]);
+      calendar.shadow[i] = entries[i];
+    end
+    removing = calendar.active_ports() & ~calendar.members(calendar.shadow, calendar.shadow_last);
+    for (int p = 0; p < 16; p++)
+      if (removing[p]) begin
+        gen.flush(p);
+        gen.blocked[p] = 1;
+        scoreboard.ports[p].removing = 1;
+      end
+
+    ring_go_write = 1;
+    ring_go_addr = slice_addr(CAL_APPLY);
+    ring_go_data = 1;
+    ring_go_block = 0;
+    ring_go = 1;
+    while (ring_go)
+      @(tick);
+    calendar.apply(ring_sent_cycle);
+    while (cycle < ring_sent_cycle + offset - 1)
+      @(tick);
+    manual_words.push_back(word);
+    while ((!ring_answered || manual_words.size() > 0 || held != null) && waited < 64) begin
+      @(tick);
+      waited++;
+    end
+    if (!ring_answered || ring_answer_error)
+      fail("write of CAL_APPLY not answered, or answered with an error");
+    ring_answered = 0;
+    if (word.started[0].present_cycle != ring_sent_cycle + offset)
+      fail($sformatf("bench: the word was presented in cycle %0d, %0d cycles after the CAL_APPLY write",
+                     word.started[0].present_cycle, word.started[0].present_cycle - ring_sent_cycle));
+  endtask
+
+  // A port removed while the slice sleeps, with a word for port 0 presented in each cycle
+  // from 3 to 14 after the CAL_APPLY write, once as a frame and once taken back
+  task automatic run_close_wake();
+    int two[$] = '{0, 1};
+    int one[$] = '{0};
+    bit [31:0] data;
+    // Once the frame has left and the new calendar has answered its first slot, the datapath
+    // is empty: the frame's word was released within 4 cycles of its slot request, 11 cycles
+    // before the answer, and no apply is pending. We allow two passes of the read pipeline
+    // and a release, and the awake register's own cycle.
+    int sleep_bound = 2 * (11 + 4 + 1);
+    max_cycles = 12000;
+    for (int round = 0; round < 24; round++) begin
+      int offset = 3 + round / 2;
+      tb_frame frame = make_frame(0, 40);
+      tb_word word = new_word(0);
+      string what = "a frame";
+      int waited = 0;
+      put_lanes(word, 0, 4, frame, 0);
+      word.started.push_back(frame);
+      word.take_back = round % 2;
+      if (word.take_back)
+        what = "a word taken back";
+      what = $sformatf("%s %0d cycles after CAL_APPLY", what, offset);
+      set_calendar(two);
+      expect_sleep();
+      wait_cycles(random_range(0, 7));
+      apply_with_word(one, word, offset);
+
+      while ((calendar.pending || scoreboard.pending_frames() > 0) && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      if (calendar.pending)
+        fail($sformatf("%s: the calendar apply did not take effect", what));
+      gen.blocked = 0;
+      waited = 0;
+      while (clk_req !== 1'b0 && waited < sleep_bound) begin
+        @(tick);
+        waited++;
+      end
+      if (clk_req !== 1'b0)
+        fail($sformatf("%s: clk_req still high %0d cycles after the slice was empty", what, sleep_bound));
+      reg_read(SLICE_STATUS, data);
+      if (data[0] !== 1'b0)
+        fail($sformatf("%s: SLICE_STATUS[0] reads 1 after the slice was empty", what));
+      reg_expect(CAL_APPLY, 0, "CAL_APPLY after the switch");
+    end
+    check_counters();
+  endtask
+
+  // Ports removed and added again while the slice sleeps. A port that rejoins starts with no
+  // frame open, and its first frame starts in lane 0.
+  task automatic run_remove_asleep();
+    int two[$] = '{0, 1};
+    int one[$] = '{0};
+    int sparse[$] = '{0, 0, 0, 0, 0, 0, 0, 1};
+    int lengths[4] = '{100, 150, 200, 250};
+    tb_frame starved;
+    tb_frame frames[4];
+    tb_word parts[$];
+    tb_word head[$];
+    int waited = 0;
+    max_cycles = 10000;
+
+    // A frame that ends in lane 15 leaves its port's next start in lane 1 or 2 of the port's
+    // next slot. Port 1 takes one slot in eight, so that the slice is asleep before that slot
+    // comes, and the start is still pending when the port leaves and rejoins.
+    for (int round = 0; round < 6; round++) begin
+      tb_frame joined = make_frame(1, 113 + round % 3);
+      tb_frame rejoined = make_frame(1, 200);
+      set_calendar(sparse);
+      wait_cycles(random_range(0, 7));
+      gen.add(joined);
+      wait_frames_out();
+      expect_sleep();
+      set_calendar(one);
+      set_calendar(sparse);
+      gen.add(rejoined);
+      wait_frames_out();
+      if (joined.sent_lane != 0)
+        fail($sformatf("port 1 frame %0d, the first after it joined, starts in lane %0d", joined.id, joined.sent_lane));
+      if (rejoined.sent_lane != 0)
+        fail($sformatf("port 1 frame %0d, the first after it rejoined, starts in lane %0d", rejoined.id,
+                       rejoined.sent_lane));
+      set_calendar(one);
+    end
+
+    // A frame runs dry and its rest never comes. The slice sleeps with the rest owed, and
+    // the port leaves and rejoins.
+    set_calendar(two);
+    starved = make_frame(1, 640);
+    starved.may_truncate = 1;
+    starved.truncate_unit = 128;
+    gen.add(starved);
+    while (!gen.idle())
+      parts.push_back(gen.build(1));
+    head.push_back(parts.pop_front());
+    head.push_back(parts.pop_front());
+    send_words(head);
+    expected_underruns++;
+    wait_frames_out();
+    while (clk_req !== 1'b0 && waited < 300) begin
+      @(tick);
+      waited++;
+    end
+    if (clk_req !== 1'b0)
+      $display("note: the slice stayed awake with the rest of an underrun frame owed");
+    set_calendar(one);
+    set_calendar(two);
+    foreach (lengths[k]) begin
+      frames[k] = make_frame(1, lengths[k]);
+      gen.add(frames[k]);
+      while (gen.has_work(1) || held != null)
+        @(tick);
+    end
+    wait_frames_out(1000);
+    if (frames[0].sent_lane > 0)
+      fail($sformatf("port 1 frame %0d, the first after it rejoined, starts in lane %0d", frames[0].id,
+                     frames[0].sent_lane));
+    expect_sleep();
+    check_counters();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1581,6 +1823,9 @@ module mactx_slice_tb;
       "sleep": run_sleep();
       "resets": run_resets();
       "regs": run_regs();
+      "discard_sleep": run_discard_sleep();
+      "close_wake": run_close_wake();
+      "remove_asleep": run_remove_asleep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

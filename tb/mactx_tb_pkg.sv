@@ -65,6 +65,7 @@ package mactx_tb_pkg;
     longint ready_cycle = -1;
     longint held_cycle = -1;
     longint sent_word = -1;
+    int sent_lane = -1;
     int keep_bytes = -1;
     bit may_truncate;
     int input_lane = -1;
@@ -123,6 +124,7 @@ package mactx_tb_pkg;
     bit [15:0] tsreq;
     bit expect_drop;
     bit ignore_space;
+    bit take_back;
     tb_frame started[$];
     tb_frame readied[$];
     tb_frame touched[$];
@@ -797,6 +799,7 @@ package mactx_tb_pkg;
         s.frame_bad = 1;
       end
       s.frame.sent_word = s.start_lane_abs / 16;
+      s.frame.sent_lane = s.start_lane;
       if (s.frame.tsreq) begin
         ts_cycle.push_back(s.start_cycle);
         ts_port.push_back(port);

@@ -153,6 +153,13 @@ module mactx_top_tb;
   int expected_words_dropped[SLICES];
   int accepted_words[SLICES];
 
+  // PFC_QUANTA writes, each with the cycles between which it took effect
+  bit quanta_watch;
+  bit [15:0] quanta_value[$];
+  longint quanta_from[$];
+  longint quanta_until[$];
+  int quanta_frames;
+
   // PCS cadence per slice
   int cadence_add = 125;
   int cadence_modulus = 216;
@@ -331,6 +338,8 @@ module mactx_top_tb;
             if (calendar[s].added[p])
               scoreboard[s].port_added(p);
           end
+        if (quanta_watch)
+          check_quanta(s, port, pcs_data[1024 * s +: 1024], pcs_ctrl[128 * s +: 128]);
         scoreboard[s].word(cycle, port, pcs_data[1024 * s +: 1024], pcs_ctrl[128 * s +: 128]);
       end
     end
@@ -1005,6 +1014,101 @@ module mactx_top_tb;
       check_slice_counters(s, s == 3 ? dropped_slice3 : 0);
   endtask
 
+  // Whether `value` may have been PFC_QUANTA in some cycle from `first` to `last`
+  function automatic bit quanta_in_force(bit [15:0] value, longint first, longint last);
+    foreach (quanta_value[k])
+      if (quanta_value[k] == value && quanta_from[k] <= last
+          && (k == quanta_value.size() - 1 || quanta_until[k + 1] >= first))
+        return 1;
+    return 0;
+  endfunction
+
+  // A PFC frame carries one PFC_QUANTA value in its paused classes, the one in force when its
+  // first beat left the generator. That beat is at least 20 cycles before the frame's word
+  // (eight beats, two cycles to the slot request and 11 to the PCS). The link stages and the
+  // wait for the slot add a few cycles, and 40 are allowed. The scoreboard then checks the
+  // frame against that value.
+  function automatic void check_quanta(int s, int port, bit [1023:0] data, bit [127:0] ctrl);
+    bit [7:0] paused = pfc.paused[16 * s + port];
+    for (int lane = 0; lane < 11; lane++) begin
+      bit [7:0] frame_bytes[34];
+      bit [15:0] quanta[8];
+      bit [15:0] value;
+      bit found = 0;
+      bit mixed = 0;
+      if (ctrl[8 * lane +: 8] != 8'h01 || data[64 * lane +: 64] != 64'hD555_5555_5555_55FB)
+        continue;
+      foreach (frame_bytes[i])
+        frame_bytes[i] = data[64 * (lane + 1) + 8 * i +: 8];
+      if (frame_bytes[0] != 8'h01 || frame_bytes[14] != 8'h01 || frame_bytes[15] != 8'h01 || paused == 0)
+        continue;
+      quanta_frames++;
+      foreach (quanta[c]) begin
+        quanta[c] = {frame_bytes[18 + 2 * c], frame_bytes[19 + 2 * c]};
+        if (paused[c] && found && quanta[c] != value)
+          mixed = 1;
+        if (paused[c] && !found) begin
+          value = quanta[c];
+          found = 1;
+        end
+      end
+      if (mixed)
+        fail($sformatf("slice %0d port %0d: PFC frame with quanta %h %h %h %h %h %h %h %h in classes 0 to 7", s,
+                       port, quanta[0], quanta[1], quanta[2], quanta[3], quanta[4], quanta[5], quanta[6], quanta[7]));
+      else if (!quanta_in_force(value, cycle - 40, cycle - 20))
+        fail($sformatf("slice %0d port %0d: PFC frame with quanta %h, not PFC_QUANTA in cycles %0d to %0d", s,
+                       port, value, cycle - 40, cycle - 20));
+      pfc.quanta = value;
+    end
+  endfunction
+
+  // PFC frames of port 0 of every slice, all classes paused, refreshed every 256 cycles while
+  // PFC_QUANTA changes every few cycles
+  task automatic run_pfc_quanta();
+    longint stop;
+    max_cycles = 8000;
+    quanta_value = '{16'hFFFF};
+    quanta_from = '{0};
+    quanta_until = '{0};
+    quanta_watch = 1;
+    reg_write(PFC_REFRESH, 1);
+    pfc.refresh = 1;
+    for (int s = 0; s < SLICES; s++)
+      pfc_request(16 * s, 8'hFF, 8'hFF);
+
+    stop = cycle + 3000;
+    while (cycle < stop) begin
+      bit [15:0] value = 16'(random32());
+      longint start = cycle;
+      reg_write(PFC_QUANTA, value);
+      quanta_value.push_back(value);
+      quanta_from.push_back(start);
+      quanta_until.push_back(cycle);
+      wait_cycles(random_range(1, 16));
+    end
+
+    // Refresh off; frames already pending still come.
+    reg_write(PFC_REFRESH, 0);
+    begin
+      longint seen_before = -1;
+      int waited = 0;
+      while (seen_before != pfc.seen_total && waited < 3000) begin
+        seen_before = pfc.seen_total;
+        wait_cycles(300);
+        waited += 300;
+      end
+    end
+    pfc.refresh = 0;
+    drain();
+    quanta_watch = 0;
+    $display("PFC frames checked %0d, PFC_QUANTA writes %0d", quanta_frames, quanta_value.size() - 1);
+    if (quanta_frames < 8 * 10)
+      fail($sformatf("only %0d PFC frames in 3,000 cycles of refresh at 256 cycles on eight ports", quanta_frames));
+    reg_expect(PFC_SENT, 32'(pfc.seen_total), "PFC_SENT");
+    for (int s = 0; s < SLICES; s++)
+      check_slice_counters(s);
+  endtask
+
   // Stamps against the time model, two events in a cycle and FIFO overflow
   task automatic run_timestamps();
     int count;
@@ -1667,6 +1771,7 @@ module mactx_top_tb;
       "config": run_config();
       "resets": run_resets();
       "tod_handshake": run_tod_handshake();
+      "pfc_quanta": run_pfc_quanta();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();

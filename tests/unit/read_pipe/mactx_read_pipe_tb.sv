@@ -165,6 +165,8 @@ module mactx_read_pipe_tb;
   logic          exp_closing    [QUEUE];
   logic          exp_take       [QUEUE];
   logic          exp_busy       [QUEUE];
+  logic          exp_changed    [QUEUE];
+  logic          exp_unsettled  [QUEUE];
   logic          exp_pending    [QUEUE];
   logic          ref_pending    [16];
 
@@ -403,6 +405,11 @@ module mactx_read_pipe_tb;
     logic [1:0] stamp_valid;
     logic [7:0] stamp_lane;
     int        start_word;
+    ref_state_t before_state;
+    int        before_lane;
+    int        before_start_min;
+    logic      before_early;
+    logic      before_spill;
     q           = (request + LATENCY) % QUEUE;
     position    = 0;
     frames      = 0;
@@ -413,6 +420,11 @@ module mactx_read_pipe_tb;
     stamp_valid = '0;
     stamp_lane  = '0;
     start_word  = ref_word[port];
+    before_state     = ref_state[port];
+    before_lane      = ref_lane[port];
+    before_start_min = ref_start_min[port];
+    before_early     = ref_early[port];
+    before_spill     = ref_spill[port];
     put_idle_word();
 
     if (ref_spill[port]) begin
@@ -698,6 +710,13 @@ module mactx_read_pipe_tb;
 
     advance = ref_word[port] - start_word;
     ref_pending[port] = ref_state[port] == REF_OPEN || ref_spill[port];
+    // A slot that changes its port's state keeps the slice awake until its
+    // write-back in stage 10. One whose port is not at rest may do so from
+    // stage 3, before its decision is known.
+    exp_changed[request % QUEUE]   = ref_state[port] != before_state || ref_lane[port] != before_lane
+                                     || ref_start_min[port] != before_start_min || ref_early[port] != before_early
+                                     || ref_spill[port] != before_spill;
+    exp_unsettled[request % QUEUE] = before_state == REF_OPEN || before_early || before_spill;
     exp_busy[request % QUEUE] = 1'b0;
     for (int j = 0; j < 16; j++) begin
       if (out_data[j] !== {8{8'h07}} || out_ctrl[j] !== 8'hFF) begin
@@ -829,6 +848,8 @@ module mactx_read_pipe_tb;
       exp_take[q]       = 1'b0;
       exp_closing[q]    = 1'b0;
       exp_busy[q]       = 1'b0;
+      exp_changed[q]    = 1'b0;
+      exp_unsettled[q]  = 1'b0;
       exp_pending[q]    = 1'b0;
     end
     store_held       = 1'b0;
@@ -932,14 +953,23 @@ module mactx_read_pipe_tb;
 
       // A decided slot shows in rd_pending from four cycles after its request,
       // and its word keeps rd_busy high from that same cycle until it leaves the
-      // output register, so that the two never leave a cycle uncovered.
+      // output register, so that the two never leave a cycle uncovered. rd_busy
+      // may also be high for a slot that changes its port's state, until it
+      // leaves the output register, and for a slot in stage 3 whose port is not
+      // at rest. The bench's state is not the context's encoding, so that part
+      // is an upper bound only: the slice bench checks that no such slot is cut
+      // off by a sleep.
       if (cycle > 40) begin
         logic busy;
-        busy = 1'b0;
+        logic allowed;
+        busy    = 1'b0;
+        allowed = exp_unsettled[(cycle - 3) % QUEUE];
         for (int n = 4; n <= 11; n++) begin
-          busy = busy | exp_busy[(cycle - n) % QUEUE];
+          busy    = busy | exp_busy[(cycle - n) % QUEUE];
+          allowed = allowed | exp_changed[(cycle - n) % QUEUE];
         end
-        check(rd_busy === busy, $sformatf("rd_busy %b, expected %b", rd_busy, busy));
+        check(rd_busy === busy || (rd_busy === 1'b1 && allowed),
+              $sformatf("rd_busy %b, expected %b", rd_busy, busy));
         check(rd_pending === exp_pending[(cycle - 4) % QUEUE],
               $sformatf("rd_pending %b, expected %b", rd_pending, exp_pending[(cycle - 4) % QUEUE]));
       end
@@ -1000,7 +1030,9 @@ module mactx_read_pipe_tb;
       // Slot request in this cycle
       phase_accumulator += 125;
       slot_valid <= 1'b0;
-      exp_busy[cycle % QUEUE] = 1'b0;
+      exp_busy[cycle % QUEUE]      = 1'b0;
+      exp_changed[cycle % QUEUE]   = 1'b0;
+      exp_unsettled[cycle % QUEUE] = 1'b0;
       if (phase_accumulator >= 216) begin
         int   port;
         logic closing;
