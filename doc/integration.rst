@@ -75,7 +75,8 @@ structure"). The timing model gives the measured figure.
 The eight root clock gates are inside the top, one beside each slice's clock
 pins. A gate is enabled by its slice's ``clk_req``, by the core reset or by
 ``scan_en``. The chip supplies no enable of its own, but ``scan_en`` must be low
-in functional operation, or every slice runs ungated and idle power is lost.
+in functional operation, or every slice runs ungated, idle power is lost, and
+frames can be corrupted or lost until the next core reset.
 ``tod_clk`` enters on the north edge and is asynchronous to ``clk``. In scan
 shift every clock runs at 10 ns.
 
@@ -120,14 +121,15 @@ Egress and PCS
 --------------
 
 The PCS must keep its slot requests to the smooth cadence of *Interface of the
-MAC transmit block*, section "PCS words". The read pipeline answers every
-request after the same fixed number of cycles, whatever the cadence. Outside the
-bound, though, buffer writes can starve, line rate is no longer promised, and a
-frame that has started can run dry and end with an error lane.
+MAC transmit block*, section "PCS words". Outside that bound every request is
+still answered after ``PCS_LATENCY`` cycles with the calendar's port, but the
+words sent are not defined. Frames can carry lanes that are not their own,
+under a good or a bad FCS, and gaps can be shorter than the deficit rule
+allows. A core reset restores normal operation.
 
-The egress pipeline must pack each port's stream as section "Egress words" of
-the interface says, and present a port's words only while that port's
-``egr_space`` bit is high. Line rate is promised for packed input only.
+The egress pipeline must pack each port's stream and present its words as
+section "Egress words" of the interface says. Line rate is promised for packed
+input only.
 
 ``egr_space`` comes from registers and depends on no input in the same cycle.
 A high bit for port p in cycle c means that p holds at most six of its eight

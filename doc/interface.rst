@@ -150,7 +150,9 @@ pipeline packs each port's stream:
 
 Line rate is promised only for packed input of frames of 60 bytes or more.
 
-The sender may present a word for port p only while ``egr_space[p]`` is high.
+The sender may present a word for port p only while ``egr_space[p]`` is high,
+or was high in the cycle before while p stays in the calendar. A presented word
+may be taken back (``egr_valid`` may fall without a transfer).
 ``egr_space[p]`` is high while p is in the active calendar, is not being
 removed from it, and has at most six words accepted in earlier cycles and not
 yet released by the read side. A sender that reacts in the same cycle thus
@@ -159,7 +161,8 @@ hand. A word is released once every lane of it has been sent or discarded, at
 most four cycles after the slot request that consumed its last lane. Benches
 must not expect ``egr_space`` to the cycle. ``egr_ready`` is high while the
 slice is awake, out of reset and its write buffer has room. It depends on no
-input in the same cycle.
+input in the same cycle. While the slice is awake and out of reset, and the
+PCS keeps its cadence, ``egr_ready`` is low for at most two cycles in a row.
 
 The figure of six comes from the start rule (section "Gaps between frames").
 A slot reads words k and k+1, so a frame that starts late in word k+1 and
@@ -295,8 +298,10 @@ A slot reads the port's words k and k+1, where k holds the read offset. Lanes
 after the last kept lane of a word are skipped, so a frame that starts in the
 next word starts in the port's next slot. If a slot of a port whose frame has
 started needs a lane of a word that is not readable, the word carries the frame's lanes up to the end of the last readable
-word, then an error lane, then idles. The rest of the frame is discarded as its
-words arrive. ``UNDERRUNS`` and ``TX_ERRORS`` each add one.
+word, then an error lane, then idles. The rest of the frame is discarded in the
+port's slots as its words become readable, up to two words a slot, and the next
+frame can start in the port's slot after the one that reaches the rest's end.
+``UNDERRUNS`` and ``TX_ERRORS`` each add one.
 
 Control frames
 ~~~~~~~~~~~~~~
@@ -311,7 +316,8 @@ frame store is empty, which means that all eight beats of a frame can be taken.
 The top starts a frame only while it sees ``ctl_ready`` high, and then sends
 the eight beats in eight consecutive cycles. ``ctl_ready`` falls in the cycle
 after the first beat and rises again once the frame has left the store, at
-most four cycles after the slot that placed or dropped it. A frame whose last
+most four cycles after the slot that placed or dropped it. For a frame that is
+dropped on arrival it rises in the cycle after the last beat. A frame whose last
 beat is taken in cycle t can serve a slot request in cycle t + 2 or later. The
 store is on ``clk``, so a frame is taken whole while the slice sleeps, and
 ``ctl_valid`` wakes it.
@@ -330,8 +336,8 @@ Timestamp events
 A frame that started with ``egr_tsreq`` set gives an event when its start lane
 leaves. ``ts_valid[i]`` is high in the cycle in which the word is on
 ``pcs_data`` with ``pcs_valid``, with ``ts_port[4i+3:4i]`` its port and
-``ts_lane[4i+3:4i]`` the output lane of its start. Event 0 is the lower lane
-when a word holds two.
+``ts_lane[4i+3:4i]`` the output lane of its start. A single event is event 0,
+and event 0 is the lower lane when a word holds two.
 
 Calendar and slots
 ~~~~~~~~~~~~~~~~~~
@@ -349,22 +355,26 @@ next slot of each removed port is its closing slot. In that word the port
 sends what its last frame still owes, an error lane if a frame is open (counted
 in ``TX_ERRORS``; the frame's lanes are not sent in that word), and idles. Its buffered words are flushed and a held control
 frame for it is dropped. Once every removed port has had its closing slot, the
-shadow becomes active at the next return of the pointer to 0. A port that is
-added starts with no frame open. While an apply is pending, further writes to
-``CAL_APPLY`` and to the shadow are ignored.
+shadow becomes active at the first return of the pointer to 0 after the request
+of the last closing slot. A port that is added starts with no frame open.
+While an apply is pending, further writes to ``CAL_APPLY`` and to the shadow
+are ignored.
 
 Sleep and wake
 ~~~~~~~~~~~~~~
 
-``awake`` is set by ``egr_valid`` or ``ctl_valid`` at the slice's pins, and
-held set by the core reset. It falls only when the datapath is empty: no word
-in the input stages, the write buffer or the realignment buffer, no control
-frame held, no data slot in the read pipeline, no calendar apply pending, and
-no port with a frame open or an FCS or terminate unsent. The slots of a
-sleeping slice change no port's state. While ``awake`` is low
-the root gate stops ``clk_gated``, ``egr_ready`` is low and the last output word
-(an idle word) stays on ``pcs_data``. The calendar, the registers, the control
-frame store and the ``pcs_valid`` line keep running.
+``awake`` is set by ``egr_valid`` or ``ctl_valid`` at the slice's pins and by
+a pending calendar apply, and held set by the core reset. It falls at the first
+edge at which the datapath is empty: no word in the input stages, the write
+buffer or the realignment buffer, no control frame held, no data slot in the read pipeline, no calendar apply
+pending, and no port with a frame open or an FCS or terminate unsent. A port
+that waits for the rest of an underrun frame does not keep the slice awake. The
+slots of a sleeping slice change no port's state. A slot requested while the
+slice is awake changes its port's state in full, even when ``awake`` falls
+before its word leaves. While ``awake`` is low the root gate stops
+``clk_gated``, ``egr_ready`` is low and the last output word (an idle word)
+stays on ``pcs_data``. The calendar, the registers, the control frame store and
+the ``pcs_valid`` line keep running.
 
 A word presented to a sleeping slice is accepted one cycle later: ``awake`` is
 set at the first edge, and the first edge of ``clk_gated`` is the next one.
@@ -376,8 +386,10 @@ Latency is counted from the cycle in which an egress word is first presented
 to the cycle of the PCS word that carries its first byte. Without contention it
 is at most 16 cycles, from the sleeping state too: 1 to wake, 2 in the input
 path, 1 for the start rule (the second word of a frame comes a cycle after the
-first), 1 waiting for the next slot request and 11 in the read pipeline. For
-this count the egress presents a frame's words in consecutive cycles. In breakout modes a port's words go only in its own slots, so
+first), 1 waiting for the next slot request and 11 in the read pipeline. The
+one cycle of waiting assumes that ``pcs_ready`` is not low for two cycles in a
+row. For this count the egress presents a frame's words in consecutive cycles.
+In breakout modes a port's words go only in its own slots, so
 there the count starts at the port's first slot request that comes when the
 word is readable.
 
@@ -390,9 +402,11 @@ is registered. A request is one cycle of ``ring_req_*_valid`` with its write
 flag, address and write data. A slice forwards every request south one cycle
 later. The slice whose ``slice_id`` equals ``addr[14:12]`` (with ``addr[15]`` = 0)
 answers with one cycle of ``ring_rsp_out_valid``, with ``_error`` set for an
-offset that it does not decode. Other slices pass responses from the south
-north one cycle later. Only one request is in flight on the ring, so a slice
-never answers while it passes a response.
+offset that it does not decode, in the cycle after it passes the request south
+(two cycles after the request is on ``ring_req_in``). A slice takes requests
+from the first cycle in which its ``rst_n`` is high. Other slices pass
+responses from the south north one cycle later. Only one request is in flight
+on the ring, so a slice never answers while it passes a response.
 
 Configuration stream
 --------------------
@@ -414,8 +428,9 @@ words. ``_last`` marks the last word of a packet.
    * - write response, or any error
      - header with ``last``
 
-A header is ``[31:28]`` op or status, ``[27:24]`` zero, ``[23:16]`` a tag that the
-response repeats, and ``[15:0]`` the register address. Status 0 is done, 1 is an
+A header is ``[31:28]`` op or status, ``[27:24]`` zero (ignored in a request),
+``[23:16]`` a tag that the response repeats, and ``[15:0]`` the register
+address. Status 0 is done, 1 is an
 address that nobody decodes (``addr[15:12]`` above 8, or an offset that the
 target does not decode), and 2 is a bad packet (an unknown op or a wrong
 length), for which no access is made. A response header repeats the request's
@@ -424,7 +439,8 @@ tag and address.
 One request is handled at a time. ``cfg_in_ready`` is low from the cycle after
 a request's last word until its response's last word has been taken, and
 while the core reset is active. Words of a bad packet are taken up to its
-``last``.
+``last``. A write to a top register is in force from the third cycle after the
+cycle in which its last word is taken.
 
 Registers
 ---------
@@ -501,7 +517,7 @@ Slice registers
      - ``WORDS_DROPPED``
      - counter
      - 0
-     - egress words dropped
+     - egress words dropped (words flushed at a closing slot are not counted)
    * - 0x105
      - ``CTL_FRAMES``
      - counter
@@ -548,12 +564,12 @@ Top registers
      - ``MAC_SA_HI``
      - RW
      - 0
-     - ``[15:0]`` source address bytes 0 and 1
+     - source address byte 0 in ``[15:8]``, byte 1 in ``[7:0]``
    * - 0x005
      - ``MAC_SA_LO``
      - RW
      - 0
-     - ``[31:0]`` source address bytes 2 to 5
+     - source address byte 2 in ``[31:24]`` to byte 5 in ``[7:0]``
    * - 0x006
      - ``PFC_SENT``
      - counter
@@ -563,22 +579,22 @@ Top registers
      - ``TS_INCR``
      - RW
      - 48545
-     - time added each cycle, in units of 2^-16 ns (740.74 ps)
+     - ``[31:0]`` time added each cycle, in units of 2^-16 ns (740.74 ps)
    * - 0x011
      - ``TS_COMP``
      - RW
      - 291271
-     - added to a fresh snapshot for its transfer time (the default is 6 cycles' worth)
+     - ``[31:0]`` added to a fresh snapshot for its transfer time (the default is 6 cycles' worth)
    * - 0x012
      - ``TS_LANE``
      - RW
      - 5243
-     - added to a stamp for each lane of the start (80 ps)
+     - ``[31:0]`` added to a stamp for each lane of the start (80 ps)
    * - 0x013
      - ``TS_STATUS``
      - RO
      - 0
-     - ``[4:0]`` records in the FIFO, ``[8]`` time valid, ``[31:16]`` records lost
+     - ``[4:0]`` records in the FIFO, ``[8]`` time valid, ``[31:16]`` records lost, wrapping
    * - 0x014
      - ``TS_HEAD0``
      - RO
@@ -613,8 +629,10 @@ comes between (``PFC_REFRESH`` - 1) times 256 and ``PFC_REFRESH`` times 256
 cycles after the frame. The generator picks pending
 ports in round-robin order among those whose slice shows ``ctl_ready``, builds
 the frame from the port's state in the cycle of its first beat, and clears the
-port's requested classes then. A request in that cycle or later marks the port
-pending again.
+port's requested classes then. The frame's classes, ``PFC_MODE``,
+``PFC_QUANTA`` and source address are all those of that cycle. A request in
+the cycle of a frame's first beat is not in that frame, and it or any later
+request marks the port pending again.
 
 .. list-table::
    :header-rows: 1
@@ -653,11 +671,13 @@ handshake that repeats as fast as it can. When a fresh snapshot arrives the
 time on ``clk`` becomes the snapshot plus ``TS_COMP``; in every other cycle it
 grows by ``TS_INCR``. A start event from a slice is stamped with the time of
 the cycle in which its word was on ``pcs_data``, plus ``TS_LANE`` times its
-lane. Records go into a 16-entry FIFO in the order of their events. Events of
-one cycle go in by slice number, and each slice's event 0 before its event 1.
-An event that finds the FIFO full is lost and counted. Each record carries the
-time-valid flag, which is low from either reset until the first fresh snapshot
-after it.
+lane. The record takes ``TS_LANE`` as it is five cycles later (cycle c + 5 for
+a word in cycle c). For example, a ``TS_LANE`` write whose last word is taken
+in cycle t applies to the words from cycle t - 2 on. Records go into a
+16-entry FIFO in the order of their events. Events of one cycle go in by slice
+number, and each slice's event 0 before its event 1. An event that finds the
+FIFO full is lost and counted. Each record carries the time-valid flag, which
+is low from either reset until the first fresh snapshot after it.
 
 A snapshot is fresh when its request rose after the core reset ended. The
 ``clk`` side completes the handshake of a request that was already high when
@@ -746,10 +766,37 @@ read pipeline and output register (12), the ring (9) and the handshake's
 synchronizers (2), with margin.
 
 While the core reset is active, and until it has reached the logic behind
-them, ``egr_ready``, ``egr_space``, ``ctl_ready``, ``egr_pfc_ready`` and
-``cfg_in_ready`` are low and ``pcs_valid`` is low. Slot requests in that time
-are not answered. After reset a slice is awake until the empty condition
-holds.
+them, the top's ready outputs and ``pcs_valid`` are low and slot requests are
+not answered. The table counts cycles from the first cycle F in which the top's
+``rst_n`` is low and the first cycle R in which it is high again. The pin is
+asynchronous, so each figure can be one cycle off either way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top port
+     - low from
+     - high again from
+   * - ``egr_pfc_ready``
+     - F + 4
+     - R + 4
+   * - ``cfg_in_ready``
+     - F + 5
+     - R + 6
+   * - ``egr_ready``, ``egr_space``
+     - F + 7
+     - R + 7 (``egr_space`` for port 0 only, ``egr_ready`` while the slice is awake)
+   * - ``pcs_valid``
+     - F + 7
+     - R + 17, for a request in R + 6
+
+Slot requests made from F - 4 to R + 5 are not answered, and a request in
+R + 6 or later is answered as usual. A slice's egress and PCS ports are wired
+straight to the top's pins. At a slice whose own ``rst_n`` is low from cycle F
+and high again from R, ``egr_ready``, ``egr_space``, ``ctl_ready`` and
+``pcs_valid`` are low from F + 2, the first three rise again from R + 2, and
+slot requests from F - 9 to R are not answered. After reset a slice is awake
+until the empty condition holds.
 
 A core reset alone leaves the ToD side running; records stamped before the
 first fresh snapshot carry time-valid 0. A ToD reset alone leaves all traffic
