@@ -343,3 +343,73 @@ came out byte for byte the same.
    * - flat timing: insertion, skew at SS, skew at FF (ps)
      - 644.9, 106.6, 78.1
      - 644.0, 105.7, 73.8
+
+Taps after the sleep and wake changes
+-------------------------------------
+
+Both levels were laid out again on the RTL of commit ``c85dffd`` (8 threads,
+the slice on CPUs 0 to 6 and the top on CPUs 7 to 14). The slice met its own
+timing (the flow's reports: SS setup +6.9 ps, FF hold +10.8 ps), but the top
+missed in its own frame and in flat timing. Per slice, the worst port paths
+in the top's frame (final database, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - egress in, setup SS
+     - egress in, hold FF
+     - PCS out, hold FF
+     - clk_gated tap, SS / FF
+   * - 0
+     - +3.1
+     - +4.3
+     - +12.0
+     - 755.6 / 664.7
+   * - 1
+     - +5.5
+     - +13.3
+     - +4.1
+     - 755.6 / 650.4
+   * - 2
+     - +10.0
+     - -2.2
+     - +16.7
+     - 763.7 / 672.1
+   * - 3
+     - -4.2
+     - +12.3
+     - -0.2
+     - 744.4 / 646.7
+   * - 4 to 7
+     - -3.3 to -4.1
+     - +11.3 to +21.9
+     - -3.6 to +5.3
+     - 744.6 to 746.2 / 640.7 to 655.9
+
+The misses follow the taps: a slice whose ``clk_gated`` comes in early reads
+its egress inputs short of setup at SS and its PCS outputs short of hold at
+FF, and a late one its egress inputs short of hold. The ECO clock round
+balanced the taps on the extracted wires, but the trunk stage after the ECO
+rounds then moved the taps' tree buffer of slices 0 to 3
+(``clkbuf_1_1_0_slice_clock``) out from under an M6 strap, and the route
+around it made those four taps 11.1 ps later (estimates on the databases
+before and after the stage), while slices 4 to 7 did not move. The tap
+balance also leaves a tap up to half a step (7 ps) early, and taps balanced
+at SS with delay cells come in relatively earlier at FF than taps made late
+by wire, so the FF spread (31 ps) is wider than the SS one (19 ps).
+
+Two trials on this slice, not kept:
+
+- ``SLICE_CLOCK_MEAN_PS`` 270 (the slice's ECO round now reads 270.4 ps,
+  against 279.2 ps before): the registers came 8 ps further ahead of the
+  slices, the hold round's centering used all three of its steps, and the
+  top ended at SS setup +2.0 ps and FF hold -12.3 ps in its own reports.
+- The trunk mend also run at the start of the ECO clock round, ahead of the
+  tap balance: it moved the same buffer there, but the taps still ended
+  16.6 ps apart at SS after the balance, and the top at -4.6 ps and -3.5 ps.
+
+The layout of commit ``c85dffd`` stays, with the misses in the pending list.
+Closing them needs taps balanced to a few ps at both corners (finer steps
+than one 14 ps delay cell, and a balance that can also take a late tap in),
+or the port buffers, whose cells the ECO rounds can tune per path.
