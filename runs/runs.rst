@@ -279,3 +279,53 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 492,226 with the slice macros
      - port_buffers.rst
+   * - slice at the specification's 57% (trial on the RTL of commit 7b3b85a, not kept)
+     - mactx_slice
+     - global route
+     - +11.4
+     - 0
+     - +20.0
+     - 19% of the die over what detailed routing fills (23,368 tracks over 115%)
+     - not routed
+     - 31,724 (global route)
+     - placement.rst
+   * - sleep, wake and removal mended (layout of commit c85dffd)
+     - mactx_slice
+     - final database, routed, SIGNOFF PASS
+     - +8.5 (sign-off); +6.9 in the flow's SS report
+     - 0 (sign-off)
+     - +8.3 at FF (sign-off); +10.8 in the flow's FF report
+     - none
+     - 0 (router and sign-off)
+     - 19,002 (sign-off)
+     - signoff.rst
+   * - sleep, wake and removal mended (layout of commit c85dffd)
+     - mactx_top
+     - final database, routed
+     - -8.0 (sign-off, open); -4.2 (flat timing); -4.2 in the flow's SS report
+     - -0.036 (sign-off, 6 endpoints)
+     - +0.8 at FF (sign-off); -9.2 at FF (flat timing); -3.6 in the flow's FF report
+     - none
+     - 0 (router)
+     - 490,295 with the slice macros
+     - top_clock.rst, signoff.rst
+   * - the slice's mean clock arrival at 270 ps in the top's settings (trial on the layout of commit c85dffd, not kept)
+     - mactx_top
+     - final database, routed
+     - +2.0 in the flow's SS report
+     - not run
+     - -12.3 in the flow's FF report
+     - none
+     - 0 (router)
+     - not kept
+     - top_clock.rst
+   * - clock trunks also mended ahead of the taps' balance in the ECO clock round (trial on the layout of commit c85dffd, not kept)
+     - mactx_top
+     - final database, routed
+     - -4.6 in the flow's SS report
+     - not run
+     - -3.5 in the flow's FF report
+     - none
+     - 0 (router)
+     - not kept
+     - top_clock.rst

@@ -5,6 +5,105 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Both levels, layout of commit c85dffd
+-------------------------------------
+
+Both levels laid out again on the RTL of commit ``c85dffd`` (the sleep, wake
+and removal mends and the pause generator's first-beat registers), with the
+locked top limits that no longer give ``macro_mw``. The slice's whole run,
+``--record``, CPUs 0 to 6 with ``-j 7``, 72 minutes, beside the top's timing
+audit on CPUs 7 to 14::
+
+    PASS  lock, design, size, structure, bench (16 of 16), placement, coverage,
+          crossings, equiv, grid, lvs, gatesim (24 of 24), rtl, macros,
+          electrical, parasitics, corners, slack, power, drc, ir, mutants,
+          exceptions, clocks, constrained, sdc, routing, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.008541 hold_slack_ns=0.008269 power_mw=143.88 cell_area_um2=19002
+    SIGNOFF PASS mactx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its drop was 0.38% on VDD and 0.36% on VSS (at most 0.4%, estimates), and its
+mutants 26 of 30 (86.7%) and 18 of 20 in control logic. The run's testbench
+was a working copy taken before the last few lines of edits to the slice
+testbench (its runs gave the same cycle counts as the committed one); with the
+committed testbench the bench, coverage, mutants and goals checks were run
+again (below).
+
+The top's groups, each with its own ``--out``, ``-j 8``, CPUs 0 to 6 (the
+audit on CPUs 7 to 14)::
+
+    lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid (4 minutes)
+    PASS  lock, size, structure, design, equiv, placement, crossings, grid
+    N/A   rebuilt, frozen, antenna
+    parasitics,corners,slack,electrical,record --record (7 minutes)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   6 of 13 items passed
+            fail slew/func/SS: 31 pins over; worst eco_slew92739/A 0.4423 ns (at most 0.32), eco_slew92945/A 0.4141 ns
+            (the same at TT, 26 pins, and FF, 25 pins, and in the shift mode)
+            fail port_buffers: 18401 ports meet logic with no buffer or pad between
+    OPEN  slack        35 of 36 items passed
+            fail setup/func/SS: -0.00801 ns (at least 0), egr_bytes[157] to u_slice3/egr_bytes[13]; 6 of 28408 endpoints miss, by 0.0355 ns in all
+    PASS  corners      11 of 11 items passed
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.7407 setup_slack_ns=-0.00801 hold_slack_ns=0.000816
+    routing,lvs,macros (28 minutes)
+    PASS  macros       7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    bench,coverage,gatesim,rtl,goals (22 minutes)
+    PASS  bench        13 of 13 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  goals        2 of 2 items passed
+    levels,faults
+    PASS  levels       1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    power,ir (16 minutes)
+    PASS  power        4 of 4 items passed
+            note: each mactx_slice counts with the 143.9 mW of its own run
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 9.2761 % (at most 2.1), 64.9 mV at u_slice5 (179.112, 456.549)
+            fail drop/VSS: 7.3046 % (at most 2.1), 51.1 mV at u_slice7 (179.112, 90.597)
+            note: static, with ideal supplies: VDD at the 333 points of power.sources; VSS at the 333 points of power.sources
+    figures: power_mw=1175
+    mutants (23 minutes, alone on CPUs 0 to 6)
+    OPEN  mutants      1 of 2 items passed
+            fail all: 80 % (at least 85), 24 of 30 caught
+
+The drop check ran at the top for the first time: with the locked limits
+copied again the power check no longer stops on ``macro_mw``. The run was made
+before the drop had a pending row, so it reads FAIL; the row now lists it. In
+the drop check's voltage file the lowest nodes are the slices' own supply
+terminals, one a slice, on M1 at the slice's middle (0.635 V at ``u_slice5``),
+and top cells near them read up to 46 mV of drop; where the drop builds up was
+not analysed. The top's mutant survivors are the six of the earlier layout.
+
+The slice's bench, coverage, mutants and goals with the committed testbench
+(``--only bench,coverage,mutants,goals``, CPUs 0 to 6, 8 minutes)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+
+Its mutants caught 26 of 30 and 18 of 20 in control logic. One control
+survivor holds ``u_aon.awake_before`` at 1, so the read pipeline never drops
+the stopped stages' slots at a wake and the calendar counts every closing slot
+while awake. Since the slice sleeps only with no slot in flight that sends or
+changes anything, those slots carry idle words and unchanged contexts, and we
+expect no output to differ; that was reasoned, not proved.
+
+The slack and electrical runs were made with the pending rows of the flow's
+own figures; the rows now give sign-off's. The setup misses are the egress
+inputs of slices 3 to 7, whose taps come in early (see the top clock record).
+The slew misses are the inputs of repeaters that the top's ECO setup round put
+on long nets over the slices; on the earlier layout they closed slew. The
+project's own checks on this layout: the rules check passes at both levels,
+the SLVT check reads 19.96% on the slice's final netlist and 21.79% on the
+top's, and flat timing gives setup -4.2 ps at SS, hold -9.2 ps at FF and -4.3
+ps at SS, insertion 640.4 ps, skew 100.7 ps at SS and 74.6 ps at FF.
+
 Top, layout of commit 941bfa4, in groups of checks
 ---------------------------------------------------
 

@@ -9,30 +9,38 @@ gates. It is built on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C).
 
 **Status: the slice is signed off; the top is not.** Both levels are
 synthesized, placed, clock-tree built, routed with no router violation and
-written to GDS at full size. The slice's whole sign-off run ends in
-**SIGNOFF PASS**. The top is routed on the slice's views and meets setup and
-hold at every corner in sign-off's timing checks and in flat timing across the
-hierarchy, with skew and insertion inside their limits, and it passes routing,
-LVS, the gate-level runs, coverage and equivalence in sign-off. The three manufacturability rules are clean at both levels. It still misses
-the port buffers that sign-off asks for on 18,400 ports and the mutant score
-of its bench, and its power and drop checks stop on the locked limits (see below). A
-whole sign-off run of the top does not fit this machine's memory, so the top
-is signed off in groups of checks, one group at a time. Every group has run on
-the present layout except DRC, which reads 1,088 windows at the top and would
-take over 10 hours (the mutants ran in the test command's run of commit
-`b94ab4a`, whose flow builds the same layout). The timing audit of clocks, constraints and exceptions,
-which writes facts port by port for the top's 18,831 ports, passed on this
-layout after 157 minutes, with fifteen times the default time-outs. The figures below come from local runs
-on the layout that commit `941bfa4` builds on 8 threads, except where a row
-names another run (records in [runs/](runs/)). Figures that rest on the typical-only SRAM views are
-estimates.
+written to GDS at full size, on the RTL of commit `c85dffd` (sleep, wake and
+removal mended). The slice's whole sign-off run on this layout ends in
+**SIGNOFF PASS**. The top is routed on the slice's views and passes
+equivalence, routing, LVS, hold at every corner and the other groups named in
+the sign-off record, but on this layout it misses setup by 8.0 ps at SS in
+sign-off on the egress inputs of five slices, and flat timing across the
+hierarchy misses setup and hold by a few ps: the stage that mends the clock
+trunks at their pins moved the taps' tree buffer of four slices after the taps
+had been balanced (see the top clock record). Its repeaters' inputs miss the
+slew limit on 31 pins, and it still misses the port buffers that sign-off asks
+for on 18,400 ports and the mutant score of its bench. The three
+manufacturability rules are clean at both levels. A whole sign-off run of the
+top does not fit this machine's memory, so the top is signed off in groups of
+checks, one group at a time, and DRC, which reads 1,088 windows at the top and
+would take over 10 hours, has not run on any top layout. The figures below come
+from local runs on the layout that commit `c85dffd` builds on 8 threads, except
+where a row names another run (records in [runs/](runs/)). Figures that rest on
+the typical-only SRAM views are estimates.
 
-**RTL freeze** was declared at commit `de03a47`. One RTL change came after it,
-at commit `82adf25`, for a failing check: the top's gate-level runs in sign-off
-stopped at time 0 on slice assertions checked before the slices' registered
-resets had taken the top's reset. The assertions now wait until `rst_n` has
-been low for 16 cycles; the synthesized netlist is unchanged. A later RTL
-change needs a reason from a report, a review or a failing test.
+**RTL freeze** was declared at commit `de03a47`. Two RTL changes came after
+it, each for a failing check. At commit `82adf25` the slice assertions wait
+until `rst_n` has been low for 16 cycles, since the top's gate-level runs in
+sign-off stopped at time 0 on them (the synthesized netlist was unchanged). At
+commit `c85dffd` five faults of sleep, wake, removal and the pause generator
+were mended, each for a bench run that failed before and passes after it
+(slice `discard_sleep`, `close_wake`, `remove_asleep`, top `pfc_quanta`): a
+slot that changes its port's context keeps the slice awake until its
+write-back, the calendar counts a closing slot only when the read pipeline
+takes it, a pending calendar apply wakes the slice, the read pipeline's
+three-slot assertion skips the wake edge, and a PFC frame takes its quanta
+and source address at its first beat. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 ![Routed slice: the eight buffer memories in two rows, each facing west to its own channel, the context memory east of them](runs/mactx_slice_routed.png)
 
@@ -40,69 +48,84 @@ change needs a reason from a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off; top: setup +13.5 ps and hold +7.3 ps at every corner in sign-off's timing checks, setup +6.3 ps and hold +7.0 ps in flat timing; the flow's own reports, one corner a session: slice +12.1 ps and +8.5 ps, top +15.4 ps and +5.5 ps | sign-off `slack` of each level, flat timing, final timing reports |
-| cells of a slice | 36,000 estimate, 72,000 limit | 93,449 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
-| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,720 synthesized | synthesis |
-| SLVT share | at most 25% of cells | final netlists: slice 21.5%, top 18.4% (synthesized: 5.5%, 2.9%) | SLVT check |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +8.5 ps, hold +8.3 ps); top: setup -8.0 ps at SS (open) and hold +0.8 ps at every corner in sign-off's timing checks, setup -4.2 ps and hold -9.2 ps at FF in flat timing (open); the flow's own reports, one corner a session: slice +6.9 ps and +10.8 ps, top -4.2 ps and -3.6 ps (open) | sign-off `slack` of each level, flat timing, final timing reports |
+| cells of a slice | 36,000 estimate, 72,000 limit | 93,692 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
+| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,583 synthesized | synthesis |
+| SLVT share | at most 25% of cells | final netlists of the layout of commit `c85dffd`: slice 19.96%, top 21.79% (synthesized: 8.13%, 2.65%) | SLVT check on each level's final and synthesized netlist |
+| slice utilization | 57% at the start | 49.9% at the floorplan (setting 50%; open: at 57% global routing put a fifth of the die over what detailed routing fills, see runs/placement.rst) | floorplan check |
 | latency | at most 16 cycles | 16 (slice and top benches) | bench `latency`, top `workload` |
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
 | routing | no violation | slice and top: 0 router violations, 0 wiring faults; slice: sign-off's routing, DRC and LVS pass; top: sign-off's routing and LVS pass, DRC not run to the end | router, sign-off |
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
 | clock trunks | M5-M6 in a slice, M6-M7 at the top | 0 violations at both levels (the top's trunks mended at their pins after the ECO rounds) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | skew 105.7 ps at SS, 73.8 ps at FF; insertion 644.0 ps at SS | flat timing |
-| IR drop | 0.4% slice, 2.1% top | slice: within its share in sign-off (0.31% in the run of commit e9d5ea7, estimate); top: not run, see below | sign-off `ir` |
-| idle power | at most 15% of full load | 3.06% (estimate: synthesized netlist, typical-only memory views) | idle power check, runs/idle_power.rst |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 100.7 ps at SS, 74.6 ps at FF; insertion 640.4 ps at SS | flat timing |
+| IR drop | 0.4% slice, 2.1% top | slice: 0.38% in sign-off (estimate); top: 9.28% on VDD and 7.30% on VSS (open, estimate; the worst nodes are the slices' own terminals, see below) | sign-off `ir` |
+| idle power | at most 15% of full load | 3.09% (estimate: synthesized netlist of commit `c85dffd`, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
-| mutants | 85% of 30, 70% of 20 in control | slice: passes in sign-off; top: 80% (24 of 30, open), control logic passes | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice: 86.7% (26 of 30), control 90% (18 of 20) in sign-off; top: 80% (24 of 30, open), control logic 75% (15 of 20) | sign-off `mutants` |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
 runs, [runs/top_clock.rst](runs/top_clock.rst) the top's clock and egress
 trials, [runs/port_buffers.rst](runs/port_buffers.rst) the port buffer and
-repeater trials). The open items, all at the top:
+repeater trials, [runs/placement.rst](runs/placement.rst) the slice at 57%).
+The open items:
 
+- Top timing on the layout of commit `c85dffd`: setup -8.0 ps at SS in
+  sign-off on the egress inputs of slices 3 to 7, and in the flow's reports
+  and flat timing setup -4.2 ps at SS and hold -3.6 ps and -9.2 ps at FF on
+  egress inputs and PCS outputs. The ports run straight to the slices' pins, so
+  these paths follow the slices' clock taps: the trunk stage after the ECO
+  rounds moved the taps' tree buffer of slices 0 to 3 after the taps had been
+  balanced, which made those taps 11 ps later than the rest, and the balance
+  itself leaves a tap up to 7 ps early with its 14 ps delay cells. The earlier
+  layout (commit `941bfa4`) met these paths. Closing them needs taps balanced
+  to a few ps at both corners, or the port buffers (see the top clock record).
+- Slew at the top: 31 inputs of the repeaters that the top's ECO setup round
+  puts on long nets over the slices read up to 442 ps at SS against 320 ps in
+  sign-off on this layout; they met the limit on the earlier layout.
 - Port buffers: sign-off's electrical check asks for a buffer between each
   port and the logic, and 18,400 top ports run straight to slice pins, since
   the margins beside the slices have no rows. The flow can put them in
   (`make final-top TOP_PORT_BUFFERS=1`): rows in the margins for the port
   buffers alone, back in the first ECO round, with a slice that keeps less
   hold at its egress inputs and SLVT cells on its tight egress paths. In its
-  third trial the flow's own timing met setup (+1.3 ps) and hold (+3.4 ps),
-  but flat timing across the hierarchy missed setup by 4.7 ps on a slice's
-  accept register, whose window the port buffer narrows, and clock insertion
-  by 13 ps (663.0 ps), where one wire of the taps' tree came about 12 ps
-  slower than on the main layout, so the option is off (see the port buffer
-  record).
-- The top bench catches 24 of 30 mutants. Of the six survivors, three change
-  no output, and the other three can't be reached through the top's ports
-  within a bench's run (see the pending list).
-- Placement timing at the top, -37.6 ps with ideal clocks against -37 ps; the
-  routed top meets setup.
-- Power and drop at the top: the locked limits give the memories' power
-  (`macro_mw`) for the top, whose memories all stand inside the hardened
-  slices, and sign-off's power check stops with an error on it (run again on
-  the present layout). That item stays open for the limits; the top's drop check
-  takes its currents from the power check and was not run.
+  third trial (commit `b94ab4a`) the flow's own timing met setup (+1.3 ps) and
+  hold (+3.4 ps), but flat timing across the hierarchy missed setup by 4.7 ps
+  on a slice's accept register, whose window the port buffer narrows, and
+  clock insertion by 13 ps (663.0 ps), so the option is off (see the port
+  buffer record). It has not been tried on the present RTL.
+- The top bench catches 24 of 30 mutants, the same six survivors as on the
+  earlier layout. Three change no output, and the other three can't be reached
+  through the top's ports within a bench's run (see the pending list).
+- Drop at the top: with the locked limits copied again (no `macro_mw` at the
+  top), sign-off's power check passes (1,175 mW, each slice at the 143.9 mW
+  of its own run) and its drop check reads 9.28% on VDD and 7.30% on VSS
+  against 2.1%. The worst nodes are the slices' own supply terminals, which
+  the check's output gives as one node a slice at the slice's middle on M1,
+  while a slice's grid meets the top's at 32 pin shapes on M6; whether the
+  drop is the top grid's or comes from a slice's current taken at one point
+  was not settled.
+- Slice utilization: the slice starts at 49.9% (setting 50%) against the
+  specification's 57%. At 57%, global routing put 19% of the die over what
+  detailed routing fills, against 6% at 50%, so the slice takes about 14% more
+  area than the target, eight times in the block.
 - The top's whole sign-off run: two were stopped by the kernel's out-of-memory
   kill (the command's own process reached 38.8 GB beside the mutants' 29 GB),
   so the top runs in groups of checks (`make signoff`). DRC at the top reads
   1,088 windows and would take over 10 hours; it was stopped after 35 windows
   and has not been run to the end on any top layout.
 
-The timing audit of the routed top (clocks, constraints, exceptions), a tool
-item until this layout, ended on it and passed with fifteen times the default
-time-outs. The clock trunk rule at the top, open until this layout (11 short pieces
-below M6 on five trunk nets), was closed by a stage after the ECO rounds that
-routes such nets again with the signal wires beside their pins and moves a
-tree buffer out from under the channels' M6 supply straps (see the top clock
-record). Slew at the top, open until the layout of commit `0b4772c`, was closed by repeaters on long nets
-in the channels' rows and by routing every hop of such a net over a slice with
-twice the M7 spacing, in the top's ECO setup round (3 pins over, worst
-1,972 ps, to none). The egress hold at the top, open until an earlier layout, was closed by hold kept at
-the slice's egress inputs in its ECO rounds and by centering the top's
-register tree against the slices' taps at FF in the top's ECO round (see the
-ECO and top clock records).
+The top's placement timing, open on earlier layouts, now meets its target
+(the worst slack with ideal clocks is positive), and its row left the pending
+list. The clock trunk rule at the top was closed by a stage after the ECO
+rounds that routes such nets again with the signal wires beside their pins and
+moves a tree buffer out from under the channels' M6 supply straps (see the top
+clock record); that move is also what shifted the taps above. The egress hold
+at the top was closed on earlier layouts by hold kept at the slice's egress
+inputs in its ECO rounds and by centering the top's register tree against the
+slices' taps at FF in the top's ECO round (see the ECO and top clock records).
 
 ## Layout of the repository
 
@@ -149,7 +172,7 @@ the early sign-off of each placed level, the router's results on each routed
 level (wiring, antennas, DRC, and setup and hold on its extracted wires from a report per corner, each corner in a session of its own) with sign-off's
 placement, macro and supply checks, and the project's own checks (floorplan
 and scan targets, scan shift simulation of every chain, manufacturability rules
-on each final database, SLVT share, four-state reset run, placed timing,
+on each final database, SLVT share of each synthesized and final netlist, four-state reset run, placed timing,
 equivalence of each final netlist with the RTL, flat timing across the
 hierarchy, idle power ratio), each with its test on a bad input. The flow is
 pinned to CPUs 7 to 14 with 8 threads, which makes its results repeat. Sign-off's
