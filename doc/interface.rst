@@ -619,7 +619,7 @@ port (``egr_pfc_port[6:4]`` the slice, ``[3:0]`` the local port), the classes
 it concerns (``egr_pfc_class``) and for each of them paused (1) or resumed (0)
 (``egr_pfc_xoff``). The generator keeps, for each of the 128 ports, the paused
 classes and the classes requested since the port's last frame. A request
-updates both in the cycle of its transfer and marks the port pending.
+updates both in the cycle after its transfer and marks the port pending.
 ``egr_pfc_ready`` is high except in reset.
 
 A port that has a paused class is also marked pending by its refresh count.
@@ -630,9 +630,10 @@ cycles after the frame. The generator picks pending
 ports in round-robin order among those whose slice shows ``ctl_ready``, builds
 the frame from the port's state in the cycle of its first beat, and clears the
 port's requested classes then. The frame's classes, ``PFC_MODE``,
-``PFC_QUANTA`` and source address are all those of that cycle. A request in
-the cycle of a frame's first beat is not in that frame, and it or any later
-request marks the port pending again.
+``PFC_QUANTA`` and source address are all those of that cycle. A request
+transferred in the cycle of a frame's first beat, or in the cycle before it,
+is not in that frame, and it or any later request marks the port pending
+again.
 
 .. list-table::
    :header-rows: 1

@@ -19,11 +19,14 @@ hierarchy misses setup and hold by a few ps: the stage that mends the clock
 trunks at their pins moved the taps' tree buffer of four slices after the taps
 had been balanced (see the top clock record). Its repeaters' inputs miss the
 slew limit on 31 pins, and it still misses the port buffers that sign-off asks
-for on 18,400 ports and the mutant score of its bench. The three
-manufacturability rules are clean at both levels. A whole sign-off run of the
-top does not fit this machine's memory, so the top is signed off in groups of
-checks, one group at a time, and DRC, which reads 1,088 windows at the top and
-would take over 10 hours, has not run on any top layout. The figures below come
+for on 18,400 ports and the mutant score of its bench. Its first drop run
+(the locked limits no longer give the memories' power at the top) reads 9.28%
+against 2.1%. The slice starts at 50% utilization, not the specification's
+57%. The three manufacturability rules are clean at both levels. A whole
+sign-off run of the top does not fit this machine's memory, so the top is
+signed off in groups of checks, one group at a time, and DRC, which reads
+1,088 windows at the top and would take over 10 hours, has not run to the end
+on any top layout. The figures below come
 from local runs on the layout that commit `c85dffd` builds on 8 threads, except
 where a row names another run (records in [runs/](runs/)). Figures that rest on
 the typical-only SRAM views are estimates.
