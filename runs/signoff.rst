@@ -71,6 +71,16 @@ audit on CPUs 7 to 14)::
     OPEN  mutants      1 of 2 items passed
             fail all: 80 % (at least 85), 24 of 30 caught
 
+The timing audit, with fifteen times the default time-outs (``patience =
+15``), on CPUs 7 to 14 beside the slice's run and the groups above, ended
+after 156 minutes::
+
+    clocks,sdc,constrained,exceptions (156 minutes)
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+
 The drop check ran at the top for the first time: with the locked limits
 copied again the power check no longer stops on ``macro_mw``. The run was made
 before the drop had a pending row, so it reads FAIL; the row now lists it. In

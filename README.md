@@ -12,8 +12,9 @@ synthesized, placed, clock-tree built, routed with no router violation and
 written to GDS at full size, on the RTL of commit `c85dffd` (sleep, wake and
 removal mended). The slice's whole sign-off run on this layout ends in
 **SIGNOFF PASS**. The top is routed on the slice's views and passes
-equivalence, routing, LVS, hold at every corner and the other groups named in
-the sign-off record, but on this layout it misses setup by 8.0 ps at SS in
+equivalence, routing, LVS, hold at every corner, the timing audit of clocks,
+constraints and exceptions (156 minutes, with fifteen times the default
+time-outs) and the other groups named in the sign-off record, but on this layout it misses setup by 8.0 ps at SS in
 sign-off on the egress inputs of five slices, and flat timing across the
 hierarchy misses setup and hold by a few ps: the stage that mends the clock
 trunks at their pins moved the taps' tree buffer of four slices after the taps
