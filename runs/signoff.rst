@@ -89,6 +89,11 @@ terminals, one a slice, on M1 at the slice's middle (0.635 V at ``u_slice5``),
 and top cells near them read up to 46 mV of drop; where the drop builds up was
 not analysed. The top's mutant survivors are the six of the earlier layout.
 
+The test command (``bash .ci/run``) on a clean clone of commit ``c02dcd6``
+with an empty HOME passed in 72 minutes (its first half beside the top's
+timing audit), and its flow built both levels' final databases byte for byte as
+the layout above; the top's mutants ran there too, 24 of 30 as listed.
+
 The slice's bench, coverage, mutants and goals with the committed testbench
 (``--only bench,coverage,mutants,goals``, CPUs 0 to 6, 8 minutes)::
 
