@@ -366,10 +366,13 @@ Sleep and wake
 ``awake`` is set by ``egr_valid`` or ``ctl_valid`` at the slice's pins and by
 a pending calendar apply, and held set by the core reset. It falls at the first
 edge at which the datapath is empty: no word in the input stages, the write
-buffer or the realignment buffer, no control frame held, no data slot in the read pipeline, no calendar apply
-pending, and no port with a frame open or an FCS or terminate unsent. A port
-that waits for the rest of an underrun frame does not keep the slice awake. The
-slots of a sleeping slice change no port's state. A slot requested while the
+buffer or the realignment buffer, no control frame held, no slot requested in
+that cycle or in the read pipeline that sends data or changes its port's state,
+no calendar apply pending, and no port with a frame open or an FCS or terminate
+unsent. Examples of such slots are an idle slot after a frame that left its
+port's next start in lane 1 or 2, and a closing slot. A port that waits for the
+rest of an underrun frame does not keep the slice awake. The slots of a
+sleeping slice change no port's state. A slot requested while the
 slice is awake changes its port's state in full, even when ``awake`` falls
 before its word leaves. While ``awake`` is low the root gate stops
 ``clk_gated``, ``egr_ready`` is low and the last output word (an idle word)

@@ -34,6 +34,7 @@ module mactx_calendar
     // slots
     input  logic                         pcs_ready,
     input  logic                         running,
+    output logic [3:0]                   request_port,
     output logic                         slot_valid,
     output logic [3:0]                   slot_port,
     output logic                         slot_closing,
@@ -234,7 +235,8 @@ module mactx_calendar
     line_port <= {line_port[PCS_LATENCY-2:0], head};
   end
 
-  assign slot_valid = line_valid[0];
+  assign request_port = head;
+  assign slot_valid   = line_valid[0];
   assign slot_port  = line_port[0];
   assign pcs_valid  = line_valid[PCS_LATENCY-1];
   assign pcs_port   = line_port[PCS_LATENCY-1];

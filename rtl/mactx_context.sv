@@ -39,7 +39,10 @@ module mactx_context
     // Stage 10: write-back
     input  logic [31:0]                write_field,
 
-    output logic                       pending_any
+    output logic                       pending_any,
+
+    // Ports whose next slot changes their context
+    output logic [15:0]                port_unsettled
 );
 
   // Context-valid vector, word pointers and pending bits
@@ -77,6 +80,19 @@ module mactx_context
   end
 
   assign plan_context = decided[4];
+
+  // Unsettled ports
+  // A port's context is unsettled when any slot of it changes the context: a
+  // position other than 1, an FCS remainder or a frame with no data yet. The
+  // flag follows each decided context from stage 4, and a slot that changes
+  // its context keeps the slice awake from stage 3 until its write-back.
+  always_ff @(posedge clk_gated) begin
+    if (!rst_n) begin
+      port_unsettled <= '0;
+    end else if (stage_valid[4]) begin
+      port_unsettled[stage_port[4]] <= decided[4].position != 2'd1 || decided[4].spill || decided[4].no_data;
+    end
+  end
 
   // Macro
   // the macro's top bits are spare

@@ -51,6 +51,7 @@ module mactx_read_pipe
 
     output logic                      rd_busy,
     output logic                      rd_pending,
+    output logic [15:0]               port_unsettled,
 
     output logic [1:0]                ev_tx_frames,
     output logic [1:0]                ev_tx_errors,
@@ -389,7 +390,8 @@ module mactx_read_pipe
       .field_spill     (field_spill),
       .plan_context    (plan_context),
       .write_field     (write_field),
-      .pending_any     (rd_pending)
+      .pending_any     (rd_pending),
+      .port_unsettled  (port_unsettled)
   );
 
   // Context write-back
@@ -613,8 +615,11 @@ module mactx_read_pipe
 
   // Stage 4 counts too: a slot decided in stage 3 has already cleared its
   // port's pending bit, so without it the slice could stop the clock on the
-  // word that carries a frame's last lanes or its FCS remainder.
-  assign rd_busy = (stage_valid[3] && unsettled)
+  // word that carries a frame's last lanes or its FCS remainder. A slot of an
+  // unsettled port in stage 1 or 2 counts as well, since a wake drops it.
+  assign rd_busy = (stage_valid[1] && port_unsettled[stage_port[1]])
+                 || (stage_valid[2] && port_unsettled[stage_port[2]])
+                 || (stage_valid[3] && unsettled)
                  || (stage_valid[4] && slot_busy) || (stage_valid[5] && s5_busy) || (stage_valid[6] && s6_busy)
                  || (stage_valid[7] && s7_busy) || (stage_valid[8] && delayed_busy[8])
                  || (stage_valid[9] && delayed_busy[9]) || (stage_valid[10] && s10_busy)

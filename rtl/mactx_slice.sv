@@ -95,6 +95,7 @@ module mactx_slice #(
   logic             ctl_busy;
   logic             rd_busy;
   logic             rd_pending;
+  logic [15:0]      port_unsettled;
   logic             count_busy;
   logic [6:0][31:0] count;
 
@@ -134,6 +135,7 @@ module mactx_slice #(
       .ctl_busy           (ctl_busy),
       .rd_busy            (rd_busy),
       .rd_pending         (rd_pending),
+      .port_unsettled     (port_unsettled),
       .count              (count),
       .ring_req_in_valid  (ring_req_in_valid),
       .ring_req_in_write  (ring_req_in_write),
@@ -333,6 +335,7 @@ module mactx_slice #(
       .ctl_take      (ctl_take),
       .rd_busy       (rd_busy),
       .rd_pending    (rd_pending),
+      .port_unsettled (port_unsettled),
       .ev_tx_frames  (ev_tx_frames),
       .ev_tx_errors  (ev_tx_errors),
       .ev_underruns  (ev_underruns),

@@ -47,6 +47,7 @@ module mactx_slice_aon
     input  logic            ctl_busy,
     input  logic            rd_busy,
     input  logic            rd_pending,
+    input  logic [15:0]     port_unsettled,
 
     input  logic [6:0][31:0] count,
 
@@ -115,6 +116,7 @@ module mactx_slice_aon
   logic [15:0]                 space_mask;
   logic                        calendar_busy;
   logic                        register_write;
+  logic [3:0]                  request_port;
 
   assign register_write = access_valid && access_write;
 
@@ -137,6 +139,7 @@ module mactx_slice_aon
       .space_mask      (space_mask),
       .pcs_ready       (pcs_ready),
       .running         (awake && awake_before),
+      .request_port    (request_port),
       .slot_valid      (slot_valid),
       .slot_port       (slot_port),
       .slot_closing    (slot_closing),
@@ -172,10 +175,14 @@ module mactx_slice_aon
 
   // Awake
   // A pending apply wakes the slice, because a removed port's closing slot
-  // must pass the read pipeline to flush the port and reset its context.
+  // must pass the read pipeline to flush the port and reset its context. A
+  // request of this cycle reaches the read pipeline only if the clock runs
+  // on, so it counts like the slots there when its port is unsettled.
   logic empty;
+  logic request_busy;
 
-  assign empty      = !(write_busy || ctl_busy || rd_busy || rd_pending || calendar_busy);
+  assign request_busy = pcs_ready && port_unsettled[request_port];
+  assign empty        = !(write_busy || ctl_busy || rd_busy || rd_pending || calendar_busy || request_busy);
   assign awake_next = !rst_n || egr_valid || ctl_valid || apply_pending || (awake && !empty);
 
   always_ff @(posedge clk) begin

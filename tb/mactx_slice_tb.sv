@@ -198,6 +198,16 @@ module mactx_slice_tb;
   longint expected_words_dropped;
   longint expected_ctl_dropped;
 
+  // Start lane after sleep
+  bit awake_at[1024];
+  longint asleep_cycle = -1;
+  bit idle_check;
+  int idle_checks;
+  longint end_word[16] = '{default: -1};
+  longint end_request[16];
+  longint idle_request[16] = '{default: -1};
+  bit idle_awake[16];
+
   // Figures
   real line_rate_min = 1000.0;
   bit line_rate_printed;
@@ -222,6 +232,10 @@ module mactx_slice_tb;
     expected_underruns = 0;
     expected_words_dropped = 0;
     expected_ctl_dropped = 0;
+    foreach (end_word[p]) begin
+      end_word[p] = -1;
+      idle_request[p] = -1;
+    end
   endfunction
 
   // Whether the slice's logic was in reset at edge e: 0 surely not, 1 perhaps,
@@ -235,6 +249,50 @@ module mactx_slice_tb;
     return low == 0 ? 0 : (low == 3 ? 2 : 1);
   endfunction
 
+  // Last cycle with clk_req high before the first low one from `request` on, or -1
+  function automatic longint last_awake_after(longint request);
+    for (longint c = request; c <= cycle && c > cycle - 1024; c++)
+      if (!awake_at[c % 1024])
+        return c - 1;
+    return -1;
+  endfunction
+
+  // A slot requested while clk_req is high moves its port on in full, even when the slice
+  // sleeps before the word leaves. So once the port's first slot after a terminate word was
+  // requested awake, a frame that starts in a later slot, after a sleep, starts in lane 0.
+  function automatic void idle_slot_watch(int port, longint request, bit [1023:0] data, bit [127:0] ctrl);
+    longint word = scoreboard.ports[port].words;
+    if (end_word[port] >= 0 && word == end_word[port] + 1) begin
+      idle_request[port] = request;
+      idle_awake[port] = awake_at[request % 1024];
+    end
+    for (int lane = 0; lane < 16; lane++) begin
+      bit [63:0] lane_data = data[64 * lane +: 64];
+      bit [7:0] lane_ctrl = ctrl[8 * lane +: 8];
+      if (lane_ctrl == 8'h01 && lane_data == 64'hD555_5555_5555_55FB) begin
+        if (idle_check && end_word[port] >= 0 && word >= end_word[port] + 2 && idle_awake[port]
+            && asleep_cycle > idle_request[port]) begin
+          int id = scoreboard.ports[port].expect_data.size() > 0 ? scoreboard.ports[port].expect_data[0].id : -1;
+          idle_checks++;
+          if (lane != 0)
+            fail($sformatf("port %0d frame %0d starts in lane %0d after a sleep, expected lane 0, since the port's first slot after the terminate word was requested in cycle %0d and clk_req was high until cycle %0d",
+                           port, id, lane, idle_request[port], last_awake_after(idle_request[port])));
+        end
+        end_word[port] = -1;
+      end else if (lane_ctrl == 8'hFF && lane_data == {8{8'hFE}}) begin
+        end_word[port] = -1;
+      end else begin
+        for (int i = 0; i < 8; i++)
+          if (lane_ctrl[i] && lane_data[8 * i +: 8] == 8'hFD) begin
+            end_word[port] = word;
+            end_request[port] = request;
+            idle_request[port] = -1;
+            idle_awake[port] = 0;
+          end
+      end
+    end
+  endfunction
+
   // Monitor: samples every output in the cycle that edge `cycle` ends
   always @(posedge clk) begin
     longint request;
@@ -244,6 +302,9 @@ module mactx_slice_tb;
     cycle++;
     now_cycle = cycle;
     ready_at[cycle % 64] = pcs_ready;
+    awake_at[cycle % 1024] = clk_req === 1'b1;
+    if (clk_req !== 1'b1)
+      asleep_cycle = cycle;
     reset_at[cycle % 64] = !rst_n;
     if (!rst_n && (!reset_seen || !reset_at[(cycle - 1) % 64])) begin
       reset_start = cycle;
@@ -306,6 +367,7 @@ module mactx_slice_tb;
       if (ts_valid == 2'b10 || (ts_valid == 2'b11 && ts_lane[3:0] >= ts_lane[7:4]))
         fail($sformatf("timestamp events out of order: valid %b lanes %0d %0d", ts_valid, ts_lane[3:0],
                        ts_lane[7:4]));
+      idle_slot_watch(pcs_port, request, pcs_data, pcs_ctrl);
       scoreboard.word(cycle, pcs_port, pcs_data, pcs_ctrl);
     end else if (outputs_known && pcs_valid !== 1'b1 && ts_valid !== 2'b00) begin
       fail("ts_valid without pcs_valid");
@@ -1327,6 +1389,122 @@ module mactx_slice_tb;
     check_counters();
   endtask
 
+  // Slot requests of `port` in the coming cycles, from the cadence and the calendar pointer
+  function automatic void plan_requests(int port, int count, ref longint requests[$]);
+    int pointer = calendar.hyp_pointer[0];
+    int phase = cadence_phase;
+    for (longint c = cycle - 10; c <= cycle; c++)
+      if (ready_at[c % 64])
+        pointer = pointer == calendar.active_last ? 0 : pointer + 1;
+    for (longint c = cycle + 1; requests.size() < count; c++) begin
+      phase += cadence_add;
+      if (phase >= cadence_modulus) begin
+        phase -= cadence_modulus;
+        if (calendar.active[pointer] == port)
+          requests.push_back(c);
+        pointer = pointer == calendar.active_last ? 0 : pointer + 1;
+      end
+    end
+  endfunction
+
+  function automatic bit no_request_in(longint requests[$], longint first, longint last);
+    if (requests.size() == 0 || requests[$] <= last)
+      return 0;
+    foreach (requests[i])
+      if (requests[i] >= first && requests[i] <= last)
+        return 0;
+    return 1;
+  endfunction
+
+  // Idle slots near the fall of clk_req
+  int sleep_rounds;
+  int sleep_rounds_awake;
+  int sleep_near[3];
+
+  // A frame of port 0 that ends in lane 15, sent to a sleeping slice so that its slot comes
+  // `lead` cycles after the word and the port's next slot `spacing` cycles later. After the
+  // slice sleeps, `second` follows, `second_at` cycles after the first word or at random.
+  // The second word is presented so that it is readable in the port's first slot after the
+  // wake, since an idle slot requested awake before it would move the port on by itself.
+  task automatic sleep_round(int spacing, int lead, tb_frame second, int second_at = -1);
+    tb_frame first = make_frame(0, random_range(113, 115));
+    tb_word word = new_word(0);
+    longint requests[$];
+    longint present = -1;
+    longint second_present;
+    longint request;
+    longint last_awake;
+    bit awake;
+    int waited = 0;
+
+    put_lanes(word, 0, 14, first, 0);
+    word.started.push_back(first);
+    expect_sleep();
+    plan_requests(0, 64, requests);
+    for (int i = 1; i + 1 < requests.size() && present < 0; i++) begin
+      longint at = requests[i] - lead;
+      // the word must miss the slot before
+      if (at < requests[i - 1] - 2)
+        at = requests[i - 1] - 2;
+      if (requests[i + 1] - requests[i] == spacing && at > cycle
+          && (second_at < 0 || no_request_in(requests, at + second_at + 1, at + second_at + 2)))
+        present = at;
+    end
+    if (present < 0) begin
+      $display("note: no slots of port 0 %0d cycles apart in the next %0d cycles", spacing, requests[$] - cycle);
+      present = cycle + 1;
+    end
+    while (cycle < present - 1)
+      @(tick);
+    manual_words.push_back(word);
+    wait_frames_out(400);
+    while (idle_request[0] < 0 && waited < 400) begin
+      @(tick);
+      waited++;
+    end
+    request = idle_request[0];
+    awake = idle_awake[0];
+    if (second_at >= 0 && (first.present_cycle != present || end_request[0] != present + lead
+                           || request != present + lead + spacing))
+      fail($sformatf("bench: frame %0d presented in cycle %0d, its slot in %0d and the next in %0d, planned for %0d, %0d and %0d",
+                     first.id, first.present_cycle, end_request[0], request, present, present + lead,
+                     present + lead + spacing));
+    expect_sleep();
+    last_awake = last_awake_after(request);
+
+    word = new_word(0);
+    put_lanes(word, 0, (second.data.size() - 1) / 8, second, 0);
+    word.started.push_back(second);
+    if (second_at >= 0) begin
+      second_present = present + second_at;
+      if (cycle >= second_present)
+        fail($sformatf("bench: the slice slept only after cycle %0d", second_present));
+    end else begin
+      wait_cycles(random_range(0, 7));
+      requests.delete();
+      plan_requests(0, 8, requests);
+      second_present = cycle + 1;
+      while (!no_request_in(requests, second_present + 1, second_present + 2))
+        second_present++;
+    end
+    while (cycle < second_present - 1)
+      @(tick);
+    manual_words.push_back(word);
+    wait_frames_out(400);
+
+    if (first.sent_lane != 0) begin
+      $display("note: frame %0d, which should end in lane 15, starts in lane %0d, so its round is not counted",
+               first.id, first.sent_lane);
+      return;
+    end
+    sleep_rounds++;
+    if (awake) begin
+      sleep_rounds_awake++;
+      if (last_awake - request inside {[0:2]})
+        sleep_near[last_awake - request]++;
+    end
+  endtask
+
   // Sleep and wake
   task automatic run_sleep();
     bit [31:0] data;
@@ -1356,6 +1534,44 @@ module mactx_slice_tb;
       drain();
       scoreboard.latency_mode = 1;
     end
+
+    // Idle slots around the fall of clk_req, on calendars of 2 to 9 ports with only port 0
+    // sending. Each calendar gets both spacings of the port's slots that the cadence makes.
+    // A frame of 60 to 88 bytes that starts in lane 0, 1 or 2 leaves the next start at lane 0
+    // of the next word or earlier, so the lone first frame and the second frame of each round
+    // are that short, and every round begins in lane 0.
+    scoreboard.latency_mode = 0;
+    idle_check = 1;
+    foreach (end_word[p])
+      end_word[p] = -1;
+    for (int entries = 2; entries <= 9; entries++) begin
+      int ports[$];
+      int spacing = entries * cadence_modulus / cadence_add;
+      for (int p = 0; p < entries; p++)
+        ports.push_back(p);
+      set_calendar(ports);
+      if (entries == 2) begin
+        gen.add(make_frame(0, random_range(60, 88)));
+        wait_frames_out();
+      end
+      for (int k = 0; k < 2; k++)
+        sleep_round(spacing + k, random_range(3, 10), make_frame(0, random_range(60, 88)));
+    end
+
+    // Six ports, with the word in cycle 0, its slot in cycle 10, the port's next slot in cycle 20
+    // and the second word in cycle 108
+    begin
+      int six[$] = '{0, 1, 2, 3, 4, 5};
+      set_calendar(six);
+      sleep_round(10, 10, make_frame(0, random_range(105, 107)), 108);
+    end
+    idle_check = 0;
+    scoreboard.latency_mode = 1;
+    $display("idle slot after a frame: %0d rounds, %0d requested while clk_req was high, %0d, %0d and %0d of them 0, 1 and 2 cycles before its last high cycle, %0d starts checked",
+             sleep_rounds, sleep_rounds_awake, sleep_near[0], sleep_near[1], sleep_near[2], idle_checks);
+    if (sleep_rounds_awake == 0)
+      fail("no idle slot after a frame was requested while clk_req was high");
+
     expect_sleep();
     $display("largest latency from sleep %0d cycles", scoreboard.latency_max);
     check_counters();

@@ -956,14 +956,16 @@ module mactx_read_pipe_tb;
       // output register, so that the two never leave a cycle uncovered. rd_busy
       // may also be high for a slot that changes its port's state, until it
       // leaves the output register, and for a slot in stage 3 whose port is not
-      // at rest. The bench's state is not the context's encoding, so that part
-      // is an upper bound only: the slice bench checks that no such slot is cut
-      // off by a sleep.
+      // at rest, or in stage 1 or 2 while its port is not at rest, as far as
+      // the slots decided before it show. The bench's state is not the
+      // context's encoding, so that part is an upper bound only: the slice
+      // bench checks that no such slot is cut off by a sleep.
       if (cycle > 40) begin
         logic busy;
         logic allowed;
         busy    = 1'b0;
-        allowed = exp_unsettled[(cycle - 3) % QUEUE];
+        allowed = exp_unsettled[(cycle - 1) % QUEUE] | exp_unsettled[(cycle - 2) % QUEUE]
+                  | exp_unsettled[(cycle - 3) % QUEUE] | exp_changed[(cycle - 3) % QUEUE];
         for (int n = 4; n <= 11; n++) begin
           busy    = busy | exp_busy[(cycle - n) % QUEUE];
           allowed = allowed | exp_changed[(cycle - n) % QUEUE];
