@@ -162,7 +162,10 @@ most four cycles after the slot request that consumed its last lane. Benches
 must not expect ``egr_space`` to the cycle. ``egr_ready`` is high while the
 slice is awake, out of reset and its write buffer has room. It depends on no
 input in the same cycle. While the slice is awake and out of reset, and the
-PCS keeps its cadence, ``egr_ready`` is low for at most two cycles in a row.
+PCS keeps its cadence, ``egr_ready`` is low for at most three cycles in a row.
+A run of three needs a word that is discarded whole to be still in the write
+buffer when the next word of its port is classified. Without such words the
+limit is two cycles.
 
 The figure of six comes from the start rule (section "Gaps between frames").
 A slot reads words k and k+1, so a frame that starts late in word k+1 and
@@ -299,8 +302,9 @@ after the last kept lane of a word are skipped, so a frame that starts in the
 next word starts in the port's next slot. If a slot of a port whose frame has
 started needs a lane of a word that is not readable, the word carries the frame's lanes up to the end of the last readable
 word, then an error lane, then idles. The rest of the frame is discarded in the
-port's slots as its words become readable, up to two words a slot, and the next
-frame can start in the port's slot after the one that reaches the rest's end.
+port's slots as its words become readable, up to two words a slot. A slot that
+places a control frame discards nothing. The next frame can start in the port's
+slot after the one that reaches the rest's end.
 ``UNDERRUNS`` and ``TX_ERRORS`` each add one.
 
 Control frames
