@@ -17,8 +17,9 @@
 #     ECO_SETUP_ROOM of setup becomes the plain buffer; port buffers on paths that miss
 #     setup take their SLVT twin (ECO_PORT_BUFFER_FAST, on inputs with
 #     ECO_PORT_INPUTS_FAST); the logic cells of paths from ECO_HOLD_PORTS with under
-#     ECO_PORT_SLVT_ROOM of setup take theirs; and where ECO_SLEW_LIMIT is set, long
-#     nets with more slew get repeaters in the rows on their way.
+#     ECO_PORT_SLVT_ROOM of setup take theirs, and so do those of any path with under
+#     ECO_SETUP_SLVT_ROOM; and where ECO_SLEW_LIMIT is set, long nets with more slew get
+#     repeaters in the rows on their way.
 #
 # Every edit is written to LEVEL_DIR/5_eco_ROUND.txt.
 
@@ -492,6 +493,37 @@ if {$round eq "clock"} {
         }
     }
     eco_note "cells on held ports' paths made SLVT: $swapped"
+
+    # Paths that still have under ECO_SETUP_SLVT_ROOM of setup at SS: their logic cells
+    # take the SLVT twin too, in up to three passes, since each pass shows the next paths.
+    # The repairs before routing can leave long logic paths in R and L cells.
+    if {$::env(ECO_SETUP_SLVT_ROOM) ne ""} {
+        for {set pass 1} {$pass <= 3} {incr pass} {
+            set swapped 0
+            foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+                    -slack_max $::env(ECO_SETUP_SLVT_ROOM)] {
+                set endpoint [get_full_name [get_property $path endpoint]]
+                set slack [get_property $path slack]
+                foreach point [get_property $path points] {
+                    set iterm [$block findITerm [string map {\\ {}} [get_full_name [get_property $point pin]]]]
+                    if {$iterm eq "NULL"} continue
+                    set inst [$iterm getInst]
+                    set master [[$inst getMaster] getName]
+                    if {[string match *hold* [$inst getName]] || [[$inst getMaster] isBlock]} continue
+                    if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] ne "CORE"} continue
+                    if {![regsub {_75t_(R|L)$} $master {_75t_SL} twin]} continue
+                    set other [[ord::get_db] findMaster $twin]
+                    if {$other eq "NULL"} continue
+                    $inst swapMaster $other
+                    eco_note [format "pass %d: %s setup %.2f ps: %s from %s to %s" $pass $endpoint $slack \
+                        [$inst getName] $master $twin]
+                    incr swapped
+                }
+            }
+            eco_note "pass $pass: cells on paths with little setup made SLVT: $swapped"
+            if {!$swapped} break
+        }
+    }
 
     # Long nets
     # Timing repair can leave a buffer far from its load across a slice, where the top

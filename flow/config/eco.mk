@@ -54,7 +54,25 @@ ifeq ($(LEVEL)$(TOP_PORT_BUFFERS),mactx_slice1)
 export ECO_HOLD_PORT_MARGIN = 20
 export ECO_PORT_SLVT_ROOM = 45
 endif
+# Without the port buffers, the slice's egress paths with under 15 ps of setup at SS take
+# SLVT cells too (ECO_SETUP_ROOM gives the reason for 15 ps): on the RTL with the unsettled
+# ports, four write buffer entries missed by up to 9.4 ps behind their delay cells, on
+# wires that the repairs before the tree had given plain R buffers.
+ifeq ($(LEVEL),mactx_slice)
+ifneq ($(TOP_PORT_BUFFERS),1)
+export ECO_PORT_SLVT_ROOM = 15
+endif
+endif
 export ECO_PORT_SLVT_ROOM ?=
+
+# At the top, every path with under 10 ps of setup at SS takes SLVT logic cells in the
+# setup round: sign-off read the top's setup up to 4 ps below the flow's own figure, and
+# on the layout of the RTL with the unsettled ports the repairs left the timestamp unit's
+# longest paths in R and L cells, 52 ps short.
+ifeq ($(LEVEL),mactx_top)
+export ECO_SETUP_SLVT_ROOM = 10
+endif
+export ECO_SETUP_SLVT_ROOM ?=
 export ECO_HOLD_PORTS ?=
 export ECO_HOLD_PORT_MARGIN ?= 40
 export ECO_HOLD_PORT_CELLS ?= BUFx2_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 22 71 HB3xp67_ASAP7_75t_R 34 94 HB4xp67_ASAP7_75t_R 42 117
