@@ -207,7 +207,19 @@ $(LEVEL_DIR)/5_6_trunks.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD
         flow/config/trunks.mk flow/trunks.tcl flow/trunk_access.tcl flow/padding.tcl $(ROUTE_TOOLS))
 	$(PIN) $(PNR) flow/trunks.tcl 2>&1 | tee $(LEVEL_DIR)/5_6_trunks.log
 
-$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/5_6_trunks.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+# The top's slice clock taps trimmed on the routed wires by the threshold voltage of their
+# delay cells; the slice has no taps
+ifeq ($(LEVEL),mactx_top)
+export FINAL_FROM = 5_7_taps
+else
+export FINAL_FROM = 5_6_trunks
+endif
+
+$(LEVEL_DIR)/5_7_taps.odb: $(call stamps,$(LEVEL_DIR)/5_6_trunks.odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
+        flow/taps.tcl flow/spine.tcl $(EXTRACT_SETTINGS))
+	FLOW_CORNERS="SS FF" $(PIN) $(PNR) flow/taps.tcl 2>&1 | tee $(LEVEL_DIR)/5_7_taps.log
+
+$(LEVEL_DIR)/6_final.odb: $(call stamps,$(LEVEL_DIR)/$(FINAL_FROM).odb $(LOAD) $(CONFIG) $(BLOCK_VIEWS) \
         flow/final.tcl $(GDS_WRITER) $(EXTRACT_SETTINGS) $(BLOCK_GDS))
 	$(ROUTED) $(PIN) $(PNR) flow/final.tcl 2>&1 | tee $(LEVEL_DIR)/6_final.log
 

@@ -5,7 +5,7 @@ source flow/load.tcl
 set out $::env(LEVEL_DIR)
 set final $out/final
 file mkdir $final
-read_db $out/5_6_trunks.odb
+read_db $out/$::env(FINAL_FROM).odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
