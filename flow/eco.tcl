@@ -7,7 +7,8 @@
 #
 #   ECO_ROUND=clock, at SS: a buffer after each data input port that lacks one, and port
 #     registers whose clock comes in far from the mean arrival moved to a leaf net of the
-#     same branch that comes in nearer it. It also writes the setup at SS of every
+#     same branch that comes in nearer it, or, for a late register behind a clock gate in
+#     R or L, the gate takes its SLVT twin. It also writes the setup at SS of every
 #     endpoint and cell input in the fanout of ECO_HOLD_PORTS, for the hold round.
 #   ECO_ROUND=hold, at FF: a delay buffer before each endpoint whose hold slack is under
 #     ECO_HOLD_MARGIN, or under ECO_HOLD_PORT_MARGIN from ECO_HOLD_PORTS, where its setup
@@ -214,6 +215,7 @@ if {$round eq "clock"} {
     # the same measure as the port budgets of the constraints
     set limit $::env(ECO_PORT_SKEW_PS)
     set moves 0
+    set faster_gates {}
     foreach clock [lmap c [all_clocks] { get_name $c }] {
         set found [::clock_arrival::sinks $clock]
         if {![dict size $found]} continue
@@ -234,6 +236,24 @@ if {$round eq "clock"} {
             set iterm [$block findITerm [get_full_name $pin]]
             set net [$iterm getNet]
             set branch [eco_clock_source $net]
+
+            # A late register behind a clock gate in R or L: the gate takes its SLVT twin,
+            # which has the same footprint and pins and brings the whole branch in about
+            # 20 ps earlier at SS. A move to another leaf net adds that net's wire to the
+            # register, which sign-off read up to 23 ps later than the leaf's own arrival.
+            lassign $branch kind gate
+            if {$t > $mean && $kind eq "cell"} {
+                if {[dict exists $faster_gates $gate]} continue
+                set inst [$block findInst $gate]
+                set master [[$inst getMaster] getName]
+                if {[string match ICG* $master] && [regsub {_75t_(R|L)$} $master {_75t_SL} twin]} {
+                    $inst swapMaster [[ord::get_db] findMaster $twin]
+                    dict set faster_gates $gate 1
+                    eco_note [format "clock gate %s of %s (%.1f ps against %.1f ps) from %s to %s" \
+                        $gate $reg $t $mean $master $twin]
+                    continue
+                }
+            }
             lassign [eco_xy $iterm] x y
             set best {}
             dict for {name arrivals} $leaf {
@@ -266,6 +286,7 @@ if {$round eq "clock"} {
         }
     }
     eco_note "port registers moved: $moves"
+    eco_note "clock gates made SLVT: [dict size $faster_gates]"
 
     # The top's slice clock taps, balanced again on the extracted wires
     if {$::env(DESIGN) eq "mactx_top"} {
