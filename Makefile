@@ -208,8 +208,8 @@ $(LEVEL_DIR)/5_6_trunks.odb: $(call stamps,$(LEVEL_DIR)/5_5_eco_setup.odb $(LOAD
 	$(PIN) $(PNR) flow/trunks.tcl 2>&1 | tee $(LEVEL_DIR)/5_6_trunks.log
 
 # The top's slice clock taps trimmed on the routed wires by the threshold voltage of their
-# delay cells; the slice has no taps
-ifeq ($(LEVEL),mactx_top)
+# delay cells (TAP_TRIM); the slice has no taps
+ifeq ($(LEVEL)$(TAP_TRIM),mactx_top1)
 export FINAL_FROM = 5_7_taps
 else
 export FINAL_FROM = 5_6_trunks

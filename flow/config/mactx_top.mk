@@ -20,6 +20,15 @@ export MACRO_HALO = 2.0
 # ps, so it stays off (see the port buffer record).
 export TOP_PORT_BUFFERS ?= 0
 
+# Trim of the slices' clock taps by the threshold voltage of their delay cells, after the
+# trunk mend (flow/taps.tcl): with TAP_TRIM = 1 it brings each tap nearest the latest.
+# On one layout it took the final report from -0.1 to +7.7 ps of setup and from -6.0 to
+# -3.6 ps of hold; on the next (the slice's late clock gates made SLVT) from +1.2 to
+# +0.3 ps of setup and from -0.5 to -2.9 ps of hold at SS, since the taps it made later
+# capture the pcs_ready inputs later. The latest tap is no slack target, so it is off
+# (see the top clock record).
+export TAP_TRIM ?= 0
+
 # Without them, the thin margins beside the slices get no rows: they hold the pins'
 # straight wires, and cells there would draw the long north-south links into them.
 ifeq ($(TOP_PORT_BUFFERS),1)
