@@ -32,6 +32,7 @@ module mactx_read_pipe #(
     output logic          ctl_take,
     output logic          rd_busy,
     output logic          rd_pending,
+    output logic [15:0]   port_unsettled,
     output logic [1:0]    ev_tx_frames,
     output logic [1:0]    ev_tx_errors,
     output logic          ev_underruns,
@@ -74,6 +75,7 @@ module mactx_read_pipe #(
   assign ctl_take      = drive_ctl_take;
   assign rd_busy       = drive_rd_busy;
   assign rd_pending    = drive_rd_pending;
+  assign port_unsettled = '0;
   assign ev_tx_frames  = '0;
   assign ev_tx_errors  = '0;
   assign ev_underruns  = 1'b0;
