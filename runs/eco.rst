@@ -128,3 +128,85 @@ loss for each cell. A few cells still cost more where the legalizer put them
 away from their endpoint (15 of 2,795 stand over 10 um away), so a third round
 at SS turns a delay cell whose endpoint keeps less than ECO_SETUP_ROOM of setup
 into the plain buffer.
+
+SLVT cells on paths with little setup
+-------------------------------------
+
+On the RTL of commit ``582064a`` (unsettled ports keep the slice awake) the
+slice's final report missed setup at SS by 9.4 ps on four write buffer entries
+(-9.4, -5.1, -3.4 and -0.7 ps). Each path ran from its egress pin over two plain
+R buffers that the repairs before the tree had put on a long wire (72 and
+78 ps) to a hold delay cell that was already the plain buffer, so the setup
+round had nothing left to swap. Its SLVT swap of the logic cells on the egress
+paths, so far used only with the top's port buffers, now runs for every slice
+with a room of 15 ps (the room of ECO_SETUP_ROOM). It changed 6 cells.
+
+The top's final report on that slice missed setup by 52.1 ps at SS inside the
+timestamp unit (``a_valid`` to ``b_total``, ``h1_step`` to ``h2_offset``) and
+the pause generator: paths of 740 ps of logic, left in R and L cells by the
+repairs at global route, whose steps were taken back or made the worst slack
+worse. The setup round now also gives every path with under 10 ps of setup at
+SS SLVT logic cells, in up to three passes. The cells keep their footprint and
+pins, so no wire changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells swapped
+     - SS setup before / after
+     - FF hold before / after
+     - SLVT share after
+   * - slice
+     - 6
+     - -9.4 / +15.4 ps
+     - +12.2 / +12.1 ps
+     - 21.2% of cells
+   * - top
+     - 234, 4 and 4
+     - -52.1 / -0.1 ps
+     - -6.0 / -6.0 ps
+     - 21.9% of cells
+
+Figures are the flow's final reports, one corner a session. Hold delay cells,
+registers, memories and the slices are never swapped.
+
+Clock gates of late port registers in SLVT
+------------------------------------------
+
+The slice's whole sign-off run on the layout above ended in SIGNOFF FAIL on one
+item::
+
+    FAIL  clocks       15 of 16 items passed
+            fail port_skew/func/SS/clk_gated: 0.046448 ns (at most 0.037035),
+            u_write_buffer.g_entry[3].data[703]$_DFF_P_/CLK at 0.3072, mean 0.2608;
+            16 of 5405 port registers over
+
+The late registers hang on write buffer clock gates whose branch has a second
+buffer level, behind ICGx1 in R. The clock round had found no leaf net for most
+of them, and had moved the rest to another leaf of the same branch whose own
+arrival was within its 27 ps, but the leaf's added wire made them late again:
+the flow read ``g_entry[3].data[703]`` at 284.5 ps against a mean of 258.1 ps,
+sign-off at 307.2 ps against 260.8 ps. A probe of the routed slice with that
+register's gate in other threshold voltages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock at the register, SS
+     - FF
+   * - ICGx1 R (as placed)
+     - 331.2 ps
+     - 212.1 ps
+   * - ICGx1 L
+     - 318.2 ps
+     - 207.4 ps
+   * - ICGx1 SL
+     - 310.5 ps
+     - 204.9 ps
+
+(The probe's arrivals count from the clock port, sign-off's from its mean
+measure.) The clock round now gives a late port register's gate, where it is in
+R or L, its SLVT twin instead of moving the register. On the next layout it
+swapped 9 gates, moved no register and found no register without a remedy.

@@ -121,3 +121,8 @@ The same check on the slice's next synthesis, from the same RTL with the
 slice's minimum port delays moved to -20 ps, gave 86.1 mW at full load and
 2.63 mW idle, 3.06% (2.3 minutes on four CPUs). It now runs in CI on each
 landing.
+
+On the synthesized slice of the RTL of commit ``582064a`` (unsettled ports keep
+the slice awake), the check gave 86.2 mW at full load and 2.65 mW idle, 3.07%
+(4.3 minutes on three CPUs beside other runs). The estimate's caveats above
+hold.

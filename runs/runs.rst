@@ -329,3 +329,73 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - not kept
      - top_clock.rst
+   * - RTL with unsettled ports, before the slice's egress SLVT room (not kept)
+     - mactx_slice
+     - final database, routed
+     - -9.4 in the flow's SS report (four write buffer entries)
+     - not run
+     - +12.2 in the flow's FF report
+     - none
+     - 0 (router)
+     - not kept
+     - eco.rst
+   * - the top on that RTL's slice with the SLVT rooms, before the setup round's SLVT for internal paths (not kept)
+     - mactx_top
+     - final database, routed
+     - -52.1 in the flow's SS report (timestamp unit)
+     - not run
+     - -6.0 in the flow's FF report
+     - none
+     - 0 (router)
+     - not kept
+     - eco.rst
+   * - SLVT rooms and the taps' trim (layout of commit 7231ca0, not kept)
+     - mactx_slice
+     - final database, routed, SIGNOFF FAIL (port skew 46.4 ps against 37.0 ps)
+     - +15.7 (sign-off); +15.4 in the flow's SS report
+     - 0 (sign-off)
+     - +10.7 at FF (sign-off); +12.1 in the flow's FF report
+     - none
+     - 0 (router and sign-off)
+     - 19,163 (sign-off)
+     - eco.rst
+   * - SLVT rooms and the taps' trim (layout of commit 7231ca0, not kept)
+     - mactx_top
+     - final database, routed
+     - +7.4 (sign-off); +3.9 (flat timing); +7.7 in the flow's SS report
+     - 0 (sign-off)
+     - -3.8 at FF (sign-off, open); -4.1 at FF (flat timing); -3.6 in the flow's FF report
+     - none
+     - 0 (router)
+     - 489,797 with the slice macros
+     - top_clock.rst
+   * - the taps' trim on the slice with SLVT clock gates (trial, not kept)
+     - mactx_top
+     - final database, routed
+     - +0.3 in the flow's SS report
+     - not run
+     - -2.9 at SS and -5.6 at FF in the flow's reports
+     - none
+     - 0 (router)
+     - not kept
+     - top_clock.rst
+   * - late port registers' clock gates in SLVT, trim off (layout of commit 89d3a07)
+     - mactx_slice
+     - final database, routed, SIGNOFF PASS
+     - +13.6 (sign-off); +13.0 in the flow's SS report
+     - 0 (sign-off)
+     - +11.0 at FF (sign-off); +12.1 in the flow's FF report
+     - none
+     - 0 (router and sign-off)
+     - 19,160 (sign-off)
+     - eco.rst, signoff.rst
+   * - late port registers' clock gates in SLVT, trim off (layout of commit 89d3a07)
+     - mactx_top
+     - final database, routed
+     - +19.3 (sign-off); +1.1 (flat timing); +1.2 in the flow's SS report
+     - 0 (sign-off)
+     - -4.0 at FF (sign-off, open); -2.0 at FF (flat timing); -5.6 at FF and -0.5 at SS in the flow's reports
+     - none
+     - 0 (router)
+     - 490,016 with the slice macros
+     - top_clock.rst, signoff.rst

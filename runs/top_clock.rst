@@ -413,3 +413,96 @@ The layout of commit ``c85dffd`` stays, with the misses in the pending list.
 Closing them needs taps balanced to a few ps at both corners (finer steps
 than one 14 ps delay cell, and a balance that can also take a late tap in),
 or the port buffers, whose cells the ECO rounds can tune per path.
+
+Taps trimmed by the threshold voltage of their delay cells
+----------------------------------------------------------
+
+Both levels were laid out again on the RTL of commit ``582064a`` (unsettled
+ports keep the slice awake), with the setup round's SLVT rooms of commit
+``ddcb447``. The ECO clock round again left the slices' clock pins 14.8 ps
+apart at SS (359.3 to 374.1 ps) and 19.5 ps at FF (255.7 to 275.8 ps). This
+time the trunk stage moved a buffer of the register tree
+(``clkbuf_9_2__f_clk``), not of the taps' tree, so the spread is the balance's
+own: whole 14 ps cells at SS, on the wires of the routing before the round.
+
+Every tap has one to six delay cells of its own, all BUFx2 in SL. Swapping one
+of them on the routed database (probe on the layout of commit ``c85dffd``)
+moved its tap by:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - SL to L, SS / FF
+     - SL to R, SS / FF
+   * - spine delay, slice 3 ``clk_gated``
+     - +4.5 / +1.6 ps
+     - +12.3 / +4.1 ps
+   * - spine delay, slice 3 ``clk``
+     - +4.1 / +1.4 ps
+     - +11.1 / +3.7 ps
+   * - spine delay, slice 2 ``clk_gated`` (long wire)
+     - +9.4 / +3.9 ps
+     - +26.0 / +11.8 ps
+
+The cells keep their footprint and pins, so a swap needs no routing. A stage
+after the trunk mend (``flow/taps.tcl``, 5_7_taps) measures each cell's three
+choices at both corners on the extracted wires and gives each tap the
+combination that brings it nearest the latest tap at the worse corner, passing
+it by at most 1 ps at either. On this layout it changed 23 cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before the trim
+     - after
+   * - taps at SS
+     - 359.3 to 374.1 ps
+     - 367.0 to 374.9 ps
+   * - taps at FF
+     - 255.7 to 275.8 ps
+     - 259.1 to 275.8 ps
+   * - flow's final report, SS setup / FF hold
+     - -0.1 / -6.0 ps
+     - +7.7 / -3.6 ps
+
+FF moves about a third as much as SS for the same cell, and slices 0 and 2,
+the latest at FF, are late by wire, which no cell in front of them can take
+back. So the FF spread stays at 16.7 ps. Sign-off then read setup +7.4 ps at SS
+and hold -3.8 ps at FF on 14 egress inputs of slices 0 and 2, and flat timing
+hold -4.1 ps at FF on the same pins, with the PCS outputs of slices 5 and 7 (the
+earliest at FF) just passing. Moving the register tree does not help: with the
+centering delay in L or R instead of SL, a probe of the final database at FF
+(the flow's timer) read the worst egress and PCS hold at -2.1 and -4.8 ps, or
++0.6 and -8.1 ps, against -3.6 and -2.9 ps as laid out. Mending both
+needs more hold kept at the slice's egress inputs, or a narrower FF spread of
+the taps (shorter wires to the root gates of slices 0 and 2).
+
+The slice's sign-off run on that layout then failed its port skew (see the ECO
+record), and the slice's next layout, with nine clock gates in SLVT, changed the
+top's tree: its taps came out 18 ps later (latest 392.3 ps at SS, 284.2 ps at
+FF), slices 2, 4 and 6 the latest at both corners. There the trim changed 16
+cells and made things worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flow's final report
+     - without the trim
+     - with it
+   * - setup at SS
+     - +1.2 ps
+     - +0.3 ps
+   * - hold at SS
+     - -0.5 ps (pcs_ready into slice 6)
+     - -2.9 ps (pcs_ready into slice 5)
+   * - hold at FF
+     - -5.6 ps (egress into slice 4)
+     - -5.6 ps
+
+A tap made later captures its slice's inputs later, so the pcs_ready inputs of
+the slices it moved lost hold at SS, while the egress inputs of the slices that
+were already latest at FF kept their miss. The latest tap is no slack target,
+so the stage stays in the flow but off (``TAP_TRIM = 1`` turns it on). A trim
+would need the slack of the paths at each tap's pins as its measure.

@@ -9,30 +9,30 @@ gates. It is built on ASAP7 for 1.35 GHz at SS (0.63 V, 100 C).
 
 **Status: the slice is signed off; the top is not.** Both levels are
 synthesized, placed, clock-tree built, routed with no router violation and
-written to GDS at full size, on the RTL of commit `c85dffd` (sleep, wake and
-removal mended). The slice's whole sign-off run on this layout ends in
-**SIGNOFF PASS**. The top is routed on the slice's views and passes
-equivalence, routing, LVS, hold at every corner, the timing audit of clocks,
-constraints and exceptions (156 minutes, with fifteen times the default
-time-outs) and the other groups named in the sign-off record, but on this layout it misses setup by 8.0 ps at SS in
-sign-off on the egress inputs of five slices, and flat timing across the
-hierarchy misses setup and hold by a few ps: the stage that mends the clock
-trunks at their pins moved the taps' tree buffer of four slices after the taps
-had been balanced (see the top clock record). Its repeaters' inputs miss the
-slew limit on 31 pins, and it still misses the port buffers that sign-off asks
-for on 18,400 ports and the mutant score of its bench. Its first drop run
-(the locked limits no longer give the memories' power at the top) reads 9.28%
-against 2.1%. The slice starts at 50% utilization, not the specification's
-57%. The three manufacturability rules are clean at both levels. A whole
-sign-off run of the top does not fit this machine's memory, so the top is
-signed off in groups of checks, one group at a time, and DRC, which reads
-1,088 windows at the top and would take over 10 hours, has not run to the end
-on any top layout. The figures below come
-from local runs on the layout that commit `c85dffd` builds on 8 threads, except
-where a row names another run (records in [runs/](runs/)). Figures that rest on
-the typical-only SRAM views are estimates.
+written to GDS at full size, on the RTL of commit `582064a` (a slot requested
+while the slice is awake keeps it awake until it has changed its port's
+state), with the flow of commit `89d3a07`. The slice's whole sign-off run on
+this layout ends in **SIGNOFF PASS**. The top is routed on the slice's views
+and passes equivalence, routing, LVS, setup at every corner (+19.3 ps at SS)
+and the other groups named in the sign-off record, but misses hold by 4.0 ps
+at FF on six egress inputs of slices 2, 4 and 6, whose clock pins come in
+latest at FF, and flat timing across the hierarchy misses hold by 2.0 ps and
+the clock insertion and skew targets (655.7 ps and 144.3 ps). Its placement
+misses the placed timing target in the timestamp unit (-49.5 ps against
+-37 ps), which the later repairs close. One repair
+buffer's input misses the slew limit (345 ps), and the top still misses the
+port buffers that sign-off asks for on 18,400 ports and the mutant score of
+its bench. Its drop check reads 9.28% against 2.1%. The slice starts at 50%
+utilization, not the specification's 57%. The three manufacturability rules
+are clean at both levels. A whole sign-off run of the top does not fit this
+machine's memory, so the top is signed off in groups of checks, one group at a
+time, and DRC, which reads 1,088 windows at the top and would take over 10
+hours, has not run to the end on any top layout. The figures below come from
+local runs on the layout that commit `89d3a07` builds on 8 threads, except
+where a row names another run (records in [runs/](runs/)). Figures that rest
+on the typical-only SRAM views are estimates.
 
-**RTL freeze** was declared at commit `de03a47`. Two RTL changes came after
+**RTL freeze** was declared at commit `de03a47`. Three RTL changes came after
 it, each for a failing check. At commit `82adf25` the slice assertions wait
 until `rst_n` has been low for 16 cycles, since the top's gate-level runs in
 sign-off stopped at time 0 on them (the synthesized netlist was unchanged). At
@@ -43,8 +43,12 @@ slot that changes its port's context keeps the slice awake until its
 write-back, the calendar counts a closing slot only when the read pipeline
 takes it, a pending calendar apply wakes the slice, the read pipeline's
 three-slot assertion skips the wake edge, and a PFC frame takes its quanta
-and source address at its first beat. A later RTL change needs a reason from
-a report, a review or a failing test.
+and source address at its first beat. At commit `582064a` a slot of a port
+whose context any slot would change keeps the slice awake from its request to
+its write-back, for the slice's `sleep` run, which failed before (an idle slot
+requested in the last cycles before the slice slept was lost, and the port's
+next frame started in lane 1) and passes after it. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ![Routed slice: the eight buffer memories in two rows, each facing west to its own channel, the context memory east of them](runs/mactx_slice_routed.png)
 
@@ -52,10 +56,10 @@ a report, a review or a failing test.
 
 | target | specification | measured | from |
 |---|---|---|---|
-| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +8.5 ps, hold +8.3 ps); top: setup -8.0 ps at SS (open) and hold +0.8 ps at every corner in sign-off's timing checks, setup -4.2 ps and hold -9.2 ps at FF in flat timing (open); the flow's own reports, one corner a session: slice +6.9 ps and +10.8 ps, top -4.2 ps and -3.6 ps (open) | sign-off `slack` of each level, flat timing, final timing reports |
-| cells of a slice | 36,000 estimate, 72,000 limit | 93,692 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
-| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,583 synthesized | synthesis |
-| SLVT share | at most 25% of cells | final netlists of the layout of commit `c85dffd`: slice 19.96%, top 21.79% (synthesized: 8.13%, 2.65%) | SLVT check on each level's final and synthesized netlist |
+| core clock, SS | 740.7 ps, 25 ps uncertainty, 5% OCV | slice: met in sign-off (setup +13.6 ps, hold +11.0 ps); top: setup +19.3 ps at SS and hold -4.0 ps at FF in sign-off's timing checks (open), setup +1.1 ps and hold -2.0 ps at FF in flat timing (open); the flow's own reports, one corner a session: slice +13.0 ps and +12.1 ps, top +1.2 ps and -5.6 ps at FF (open) | sign-off `slack` of each level, flat timing, final timing reports |
+| cells of a slice | 36,000 estimate, 72,000 limit | 94,019 synthesized (sign-off's size check passes at 1.5 times) | synthesis, sign-off `size` |
+| cells of the top's own logic | 27,000 estimate, 54,000 limit | 36,605 synthesized | synthesis |
+| SLVT share | at most 25% of cells | final netlists of the layout of commit `89d3a07`: slice 21.20%, top 21.94% (synthesized: 5.94%, 3.03%) | SLVT check on each level's final and synthesized netlist |
 | slice utilization | 57% at the start | 49.9% at the floorplan (setting 50%; open: at 57% global routing put a fifth of the die over what detailed routing fills, see runs/placement.rst) | floorplan check |
 | latency | at most 16 cycles | 16 (slice and top benches) | bench `latency`, top `workload` |
 | line rate | at least 99.9% | 100% in every slice and top run | slice and top benches |
@@ -63,11 +67,11 @@ a report, a review or a failing test.
 | padding rule | one site beside cells with 5 or more signal pins | 0 violations at both levels | rules check |
 | clock trunks | M5-M6 in a slice, M6-M7 at the top | 0 violations at both levels (the top's trunks mended at their pins after the ECO rounds) | rules check |
 | M7 tracks | one in four free at the top | 0 violations | rules check |
-| skew 120 ps, insertion 650 ps | through the hierarchy | skew 100.7 ps at SS, 74.6 ps at FF; insertion 640.4 ps at SS | flat timing |
-| IR drop | 0.4% slice, 2.1% top | slice: 0.38% in sign-off (estimate); top: 9.28% on VDD and 7.30% on VSS (open, estimate; the worst nodes are the slices' own terminals, see below) | sign-off `ir` |
-| idle power | at most 15% of full load | 3.09% (estimate: synthesized netlist of commit `c85dffd`, typical-only memory views) | idle power check, runs/idle_power.rst |
+| skew 120 ps, insertion 650 ps | through the hierarchy | skew 144.3 ps at SS (open), 91.0 ps at FF; insertion 655.7 ps at SS (open) | flat timing |
+| IR drop | 0.4% slice, 2.1% top | slice: 0.38% in sign-off (estimate); top: 9.28% on VDD and 7.31% on VSS (open, estimate; the worst nodes are the slices' own terminals, see below) | sign-off `ir` |
+| idle power | at most 15% of full load | 3.07% (estimate: synthesized netlist of the RTL of commit `582064a`, typical-only memory views) | idle power check, runs/idle_power.rst |
 | equivalence | final netlist equal to the RTL | slice and top final netlists proved | equivalence check, sign-off `equiv` |
-| mutants | 85% of 30, 70% of 20 in control | slice: 86.7% (26 of 30), control 90% (18 of 20) in sign-off; top: 80% (24 of 30, open), control logic 75% (15 of 20) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control | slice: 86.7% (26 of 30), control 90% (18 of 20) in sign-off; top: 80% (24 of 30, open), control logic 75% (15 of 20) in the test command's run | sign-off `mutants` |
 
 What is open is listed with its figure in [signoff/pending](signoff/pending)
 and in the run records ([runs/signoff.rst](runs/signoff.rst) has the sign-off
@@ -76,19 +80,26 @@ trials, [runs/port_buffers.rst](runs/port_buffers.rst) the port buffer and
 repeater trials, [runs/placement.rst](runs/placement.rst) the slice at 57%).
 The open items:
 
-- Top timing on the layout of commit `c85dffd`: setup -8.0 ps at SS in
-  sign-off on the egress inputs of slices 3 to 7, and in the flow's reports
-  and flat timing setup -4.2 ps at SS and hold -3.6 ps and -9.2 ps at FF on
-  egress inputs and PCS outputs. The ports run straight to the slices' pins, so
-  these paths follow the slices' clock taps: the trunk stage after the ECO
-  rounds moved the taps' tree buffer of slices 0 to 3 after the taps had been
-  balanced, which made those taps 11 ps later than the rest, and the balance
-  itself leaves a tap up to 7 ps early with its 14 ps delay cells. The earlier
-  layout (commit `941bfa4`) met these paths. Closing them needs taps balanced
-  to a few ps at both corners, or the port buffers (see the top clock record).
-- Slew at the top: 31 inputs of the repeaters that the top's ECO setup round
-  puts on long nets over the slices read up to 442 ps at SS against 320 ps in
-  sign-off on this layout; they met the limit on the earlier layout.
+- Top timing on the layout of commit `89d3a07`: setup is met (+19.3 ps at SS
+  in sign-off), but hold misses by 4.0 ps at FF in sign-off on six egress
+  inputs of slices 2, 4 and 6, and by 2.0 ps in flat timing; the flow's own
+  FF report reads -5.6 ps there. The ports run straight to the slices' pins,
+  so these paths follow the slices' clock pins, which the ECO clock round
+  balances at SS in whole delay cells: they lie within 13.4 ps at SS but
+  18.1 ps at FF, where slices 2, 4 and 6 come in latest by wire. A trim of
+  each tap by the threshold voltage of its delay cells (`TAP_TRIM = 1`)
+  helped on one layout and hurt on this one, since the latest tap is no slack
+  target, so it is off. Closing these paths needs more hold kept at the
+  slice's egress inputs, or taps balanced at both corners by slack (see the
+  top clock record).
+- Clock insertion and skew through the hierarchy (flat timing): 655.7 ps at
+  SS against 650, with the slices' clock pins up to 392.3 ps at SS, and skew
+  144.3 ps at SS against 120, from a slice memory clocked at 511.4 ps, 28 ps
+  before the earliest memory of the layout of commit `c85dffd`, as the
+  slice's memory clock buffers came out on its new placement.
+- Slew at the top: one repair buffer on a long net over the slices reads
+  345 ps at SS against 320 ps in sign-off (31 repeater inputs on the layout
+  of commit `c85dffd`).
 - Port buffers: sign-off's electrical check asks for a buffer between each
   port and the logic, and 18,400 top ports run straight to slice pins, since
   the margins beside the slices have no rows. The flow can put them in
@@ -101,16 +112,20 @@ The open items:
   clock insertion by 13 ps (663.0 ps), so the option is off (see the port
   buffer record). It has not been tried on the present RTL.
 - The top bench catches 24 of 30 mutants, the same six survivors as on the
-  earlier layout. Three change no output, and the other three can't be reached
-  through the top's ports within a bench's run (see the pending list).
-- Drop at the top: with the locked limits copied again (no `macro_mw` at the
-  top), sign-off's power check passes (1,175 mW, each slice at the 143.9 mW
-  of its own run) and its drop check reads 9.28% on VDD and 7.30% on VSS
-  against 2.1%. The worst nodes are the slices' own supply terminals, which
-  the check's output gives as one node a slice at the slice's middle on M1,
-  while a slice's grid meets the top's at 32 pin shapes on M6; whether the
-  drop is the top grid's or comes from a slice's current taken at one point
-  was not settled.
+  earlier layouts. Three of them change no output, and the other three can't
+  be reached through the top's ports within a bench's run (see the pending
+  list).
+- Drop at the top: sign-off's power check passes (1,176 mW, each slice at the
+  143.9 mW of its own run) and its drop check reads 9.28% on VDD and 7.31% on VSS against 2.1%.
+  The worst nodes are the slices' own supply terminals, which the check's
+  output gives as one node a slice at the slice's middle on M1, while a
+  slice's grid meets the top's at 32 pin shapes on M6. In the drop check's
+  files the largest currents flow in the bumps nearest the die's middle
+  column, about 20 mA each against 5 mA on average, and top cells in the
+  channels read up to 49 mV of drop between x = 160 and 200 um but under 3 mV
+  beyond 80 um from the edges, as a slice's whole current entering at its
+  middle would give. Whether that is how the check takes a block's current,
+  or the top grid's own drop, was not settled.
 - Slice utilization: the slice starts at 49.9% (setting 50%) against the
   specification's 57%. At 57%, global routing put 19% of the die over what
   detailed routing fills, against 6% at 50%, so the slice takes about 14% more
@@ -121,12 +136,15 @@ The open items:
   1,088 windows and would take over 10 hours; it was stopped after 35 windows
   and has not been run to the end on any top layout.
 
-The top's placement timing, open on earlier layouts, now meets its target
-(the worst slack with ideal clocks is positive), and its row left the pending
-list. The clock trunk rule at the top was closed by a stage after the ECO
+- The top's placement timing: -49.5 ps with ideal clocks against -37 ps, in
+  the timestamp unit, on the top's synthesis of the present RTL (it met the
+  target on the earlier layouts); the repairs after the tree and the ECO setup
+  round close these paths on the routed database.
+
+The clock trunk rule at the top was closed by a stage after the ECO
 rounds that routes such nets again with the signal wires beside their pins and
 moves a tree buffer out from under the channels' M6 supply straps (see the top
-clock record); that move is also what shifted the taps above. The egress hold
+clock record). The egress hold
 at the top was closed on earlier layouts by hold kept at the slice's egress
 inputs in its ECO rounds and by centering the top's register tree against the
 slices' taps at FF in the top's ECO round (see the ECO and top clock records).
@@ -164,6 +182,7 @@ counts as signed off. The ASAP7 platform is read from `$FLOW_HOME`.
     make signoff            # every level to its final database, the slice's sign-off run, the top's in groups
     make check-flat LEVEL=mactx_top   # flat timing across the hierarchy
     make final-top TOP_PORT_BUFFERS=1 # the top with its port buffers (off by default, see the open items)
+    make final-top TAP_TRIM=1         # the top with its slice clock taps trimmed (off by default, see the open items)
 
 Each level's hand-off files are in `build/LEVEL/final/` (DEF, netlist, SPEF,
 SDC and GDS) and the slice's views in `build/mactx_slice/` (LEF and Liberty
