@@ -72,7 +72,8 @@
       "+test=regs",
       "+test=discard_sleep",
       "+test=close_wake",
-      "+test=remove_asleep"
+      "+test=remove_asleep",
+      "+test=reset_asleep"
     ]
   },
   "spec": "doc/interface.rst",

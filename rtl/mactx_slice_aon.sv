@@ -189,15 +189,19 @@ module mactx_slice_aon
     awake <= awake_next;
   end
 
-  // First datapath edge after a sleep. The read pipeline drops the slots that
-  // its stopped stages still hold, because their words were answered by the
-  // held idle word while the clock was stopped.
+  // First datapath edge after a sleep, whatever opened the root gate: awake,
+  // or the core reset, which the top lets through from the cycle in which the
+  // slice's rst_n falls, a cycle before the registered copy reaches the units.
+  // Any gated edge that ends a cycle after one with awake low is such an edge.
+  // The read pipeline drops the slots that its stopped stages still hold,
+  // because their words were answered by the held idle word while the clock
+  // was stopped.
 
   always_ff @(posedge clk) begin
     awake_before <= awake;
   end
 
-  assign wake = awake && !awake_before;
+  assign wake = !awake_before;
 
   assign clk_req   = awake;
   assign egr_ready = awake && datapath_ready;

@@ -157,6 +157,15 @@ module mactx_slice_tb;
   bit cadence_on = 1;
   int single_requests;
 
+  // A random legal cadence in place of the accumulator: never high three cycles in a row and
+  // at most 125 requests in any 216 cycles. The window starts full, so that the first
+  // requests come only once the accumulator's last 216 cycles have passed.
+  bit random_cadence = 0;
+  bit cadence_history[216] = '{default: 1'b1};
+  int cadence_window = 216;
+  int cadence_index = 0;
+  int cadence_run = 0;
+
   // Egress driver
   tb_word held;
   tb_word manual_words[$];
@@ -465,7 +474,14 @@ module mactx_slice_tb;
 
     // slot requests
     pcs_ready = 0;
-    if (cadence_on) begin
+    if (random_cadence) begin
+      cadence_window -= cadence_history[cadence_index];
+      pcs_ready = cadence_run < 2 && cadence_window < 125 && random_range(1, 100) <= 65;
+      cadence_history[cadence_index] = pcs_ready;
+      cadence_window += pcs_ready;
+      cadence_index = (cadence_index + 1) % 216;
+      cadence_run = pcs_ready ? cadence_run + 1 : 0;
+    end else if (cadence_on) begin
       cadence_phase += cadence_add;
       if (cadence_phase >= cadence_modulus) begin
         cadence_phase -= cadence_modulus;
@@ -1655,6 +1671,43 @@ module mactx_slice_tb;
     expect_sleep();
   endtask
 
+  // Core resets that come while the slice sleeps, each at the minimum length, on the reset
+  // calendar {0} and a random legal cadence. The root gate opens in the cycle in which rst_n
+  // falls, and its edges only reset the datapath: the design's own assertions hold, and the
+  // slice then sends a frame and counts it from zero. Most resets fall in the cycle after a
+  // slot request, so that the first gated edge meets a live request in read stage 1 behind
+  // the slots that stopped with the clock.
+  task automatic run_reset_asleep();
+    int after_request = 0;
+    max_cycles = 30000;
+    random_cadence = 1;
+
+    for (int round = 0; round < 40; round++) begin
+      tb_frame fresh;
+      gen.add(make_frame(0, random_range(60, 1600)));
+      wait_frames_out();
+      expect_sleep();
+      wait_cycles(random_range(0, 40));
+      if (round % 5 != 4) begin
+        while (ready_at[cycle % 64] !== 1'b1)
+          @(tick);
+        after_request++;
+      end
+      if (clk_req !== 1'b0)
+        fail("bench: the slice woke before the reset");
+      apply_reset(32);
+      wait_cycles(2);
+      fresh = make_frame(0, random_range(60, 300));
+      gen.add(fresh);
+      wait_frames_out();
+      if (fresh.sent_lane != 0)
+        fail($sformatf("port 0 frame %0d, the first after a reset, starts in lane %0d", fresh.id, fresh.sent_lane));
+      check_counters();
+    end
+    $display("resets while asleep: %0d, %0d of them in the cycle after a slot request", 40, after_request);
+    expect_sleep();
+  endtask
+
   // Every slice register, undecoded offsets, other slices' addresses and access while asleep
   task automatic run_regs();
     bit [31:0] data;
@@ -2042,6 +2095,7 @@ module mactx_slice_tb;
       "discard_sleep": run_discard_sleep();
       "close_wake": run_close_wake();
       "remove_asleep": run_remove_asleep();
+      "reset_asleep": run_reset_asleep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
