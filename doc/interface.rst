@@ -374,7 +374,11 @@ buffer or the realignment buffer, no control frame held, no slot requested in
 that cycle or in the read pipeline that sends data or changes its port's state,
 no calendar apply pending, and no port with a frame open or an FCS or terminate
 unsent. Examples of such slots are an idle slot after a frame that left its
-port's next start in lane 1 or 2, and a closing slot. A port that waits for the
+port's next start in lane 1 or 2, and a closing slot. A closing slot counts
+until the read pipeline has decided it, 3 cycles after its request, and a slot
+that only discards words until it has released them from the write buffer, 4
+cycles after its request; any other such slot counts until its word is on
+``pcs_data``, 11 cycles after its request. A port that waits for the
 rest of an underrun frame does not keep the slice awake. The slots of a
 sleeping slice change no port's state. A slot requested while the
 slice is awake changes its port's state in full, even when ``awake`` falls
