@@ -22,9 +22,11 @@ export ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 export ECO_HOLD_SETUP_ROOM = 150
 export ECO_HOLD_BLOCK_PINS ?= 1
 
-# The slice's egress inputs keep 40 ps of hold at FF, not 6: the top reads their hold up
-# to 34 ps below the slice's own figure, since the top's port budgets count from its own
-# registers, whose clock path shares nothing with the slices' (OCV on both whole paths).
+# The slice's egress inputs keep 46 ps of hold at FF, not 6: the top reads their hold up
+# to 44 ps below the slice's own figure, since the top's port budgets count from its own
+# registers, whose clock path shares nothing with the slices' (OCV on both whole paths);
+# at 40 ps the top missed hold at FF by 4.0 ps on the egress inputs of the slices whose
+# clock pins come in latest (layout of commit 89d3a07).
 # Each endpoint gets the smallest delay cell that covers its shortfall, where it keeps 20
 # ps of setup at SS. Each cell's hold gained at FF and setup lost at SS, in ps, are as
 # measured on this slice's endpoints (the tenth percentile of the gain and the ninetieth
@@ -74,7 +76,7 @@ export ECO_SETUP_SLVT_ROOM = 10
 endif
 export ECO_SETUP_SLVT_ROOM ?=
 export ECO_HOLD_PORTS ?=
-export ECO_HOLD_PORT_MARGIN ?= 40
+export ECO_HOLD_PORT_MARGIN ?= 46
 export ECO_HOLD_PORT_CELLS ?= BUFx2_ASAP7_75t_R 12 45 HB2xp67_ASAP7_75t_R 22 71 HB3xp67_ASAP7_75t_R 34 94 HB4xp67_ASAP7_75t_R 42 117
 export ECO_HOLD_SS_ROOM ?= 20
 
