@@ -72,8 +72,7 @@
       "+test=regs",
       "+test=discard_sleep",
       "+test=close_wake",
-      "+test=remove_asleep",
-      "+test=reset_asleep"
+      "+test=remove_asleep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1593,7 +1593,8 @@ module mactx_slice_tb;
     check_counters();
   endtask
 
-  // Core resets in mid-traffic, in mid-frame and from random states, each at the minimum length
+  // Core resets in mid-traffic, in mid-frame and from random states, then while the slice sleeps,
+  // each at the minimum length
   task automatic run_resets();
     int eight[$] = '{0, 1, 2, 3, 4, 5, 6, 7};
     bit [31:0] data;
@@ -1669,17 +1670,18 @@ module mactx_slice_tb;
       check_counters();
     end
     expect_sleep();
+    resets_asleep();
   endtask
 
   // Core resets that come while the slice sleeps, each at the minimum length, on the reset
-  // calendar {0} and a random legal cadence. The root gate opens in the cycle in which rst_n
-  // falls, and its edges only reset the datapath: the design's own assertions hold, and the
-  // slice then sends a frame and counts it from zero. Most resets fall in the cycle after a
-  // slot request, so that the first gated edge meets a live request in read stage 1 behind
-  // the slots that stopped with the clock.
-  task automatic run_reset_asleep();
+  // calendar {0} and a random legal cadence (the last part of the resets run). The root
+  // gate opens in the cycle in which rst_n falls, and its edges only reset the datapath:
+  // the design's own assertions hold, and the slice then sends a frame and counts it from
+  // zero. Most resets fall in the cycle after a slot request, so that the first gated edge
+  // meets a live request in read stage 1 behind the slots that stopped with the clock.
+  task automatic resets_asleep();
     int after_request = 0;
-    max_cycles = 30000;
+    max_cycles = cycle + 20000;
     random_cadence = 1;
 
     for (int round = 0; round < 40; round++) begin
@@ -2095,7 +2097,6 @@ module mactx_slice_tb;
       "discard_sleep": run_discard_sleep();
       "close_wake": run_close_wake();
       "remove_asleep": run_remove_asleep();
-      "reset_asleep": run_reset_asleep();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
