@@ -210,3 +210,18 @@ register's gate in other threshold voltages:
 measure.) The clock round now gives a late port register's gate, where it is in
 R or L, its SLVT twin instead of moving the register. On the next layout it
 swapped 9 gates, moved no register and found no register without a remedy.
+
+Egress hold margin of 46 ps
+---------------------------
+
+On the layout of commit ``89d3a07`` the top missed hold at FF in sign-off by
+4.0 ps on six egress inputs of slices 2, 4 and 6: it read their hold up to
+44 ps below the slice's own figure, against the 34 ps that the margin of 40 ps
+had been set for. The slice's egress inputs now keep 46 ps at FF
+(``ECO_HOLD_PORT_MARGIN``). On the slice of the RTL of commit ``0120ad9`` the
+hold round then added 3,153 delay cells, and the final reports read setup
++12.75 ps at SS and hold +8.46 ps at SS and +7.63 ps at FF; the slice's whole
+sign-off run passed (setup +12.2 ps, hold +4.3 ps). At the top the taps moved
+with the new slice, and sign-off read hold -2.2 ps at FF on an egress input of
+slice 2 and -2.1 ps at SS on ``pcs_ready`` of slice 6 (see the top clock
+record), so the larger margin did not close the top's hold on this layout.

@@ -126,3 +126,8 @@ On the synthesized slice of the RTL of commit ``582064a`` (unsettled ports keep
 the slice awake), the check gave 86.2 mW at full load and 2.65 mW idle, 3.07%
 (4.3 minutes on three CPUs beside other runs). The estimate's caveats above
 hold.
+
+On the synthesized slice of the RTL of commit ``0120ad9`` (the first gated edge
+after a sleep drops the stopped slots whatever opened the gate), in the test
+command's run on a clean clone of commit ``1aacca0``, the check gave 86.2 mW at
+full load and 2.65 mW idle, 3.07%. The estimate's caveats above hold.

@@ -399,3 +399,23 @@ the 1.4 late derate and are estimates.
      - 0 (router)
      - 490,016 with the slice macros
      - top_clock.rst, signoff.rst
+   * - RTL of commit 0120ad9, egress hold margin 46 ps (layout of commit 1ac051d)
+     - mactx_slice
+     - final database, routed, SIGNOFF PASS
+     - +12.2 (sign-off); +12.75 in the flow's SS report
+     - 0 (sign-off)
+     - +4.3 (sign-off); +7.63 at FF and +8.46 at SS in the flow's reports
+     - none
+     - 0 (router and sign-off)
+     - 19,256 (sign-off)
+     - eco.rst, signoff.rst
+   * - RTL of commit 0120ad9, egress hold margin 46 ps (layout of commit 1ac051d)
+     - mactx_top
+     - final database, routed
+     - +17.0 (sign-off); -2.5 (flat timing); +3.7 in the flow's SS report
+     - 0 (sign-off)
+     - -2.2 at FF and -2.1 at SS (sign-off, open); -5.2 at FF (flat timing); -7.8 at FF and -7.2 at SS in the flow's reports
+     - none
+     - 0 (router)
+     - 489,224 with the slice macros
+     - top_clock.rst, signoff.rst

@@ -5,6 +5,107 @@ Full sign-off runs of both levels, made with ``--record`` so that
 ``runs/signoff.csv`` holds their figures. Figures that touch the memories rest
 on their typical-only views and are estimates.
 
+Both levels, layout of commit 1ac051d
+-------------------------------------
+
+Both levels laid out again on the RTL of commit ``0120ad9`` (the first gated
+edge after a sleep drops the read pipeline's stopped slots whatever opened the
+root gate), with the slice's egress inputs keeping 46 ps of hold at FF. The
+slice's whole run, ``--record``, CPUs 0 to 6 with ``-j 7``, 70 minutes, beside
+the top's flow and groups, on the testbench of commit ``989c23f``::
+
+    PASS  lock, design, size, structure, bench (16 of 16), placement, coverage,
+          crossings, grid, equiv, lvs, rtl, gatesim (24 of 24), macros, power,
+          electrical, parasitics, corners, slack, ir, drc, mutants, exceptions,
+          clocks, constrained, sdc, routing, goals
+    N/A   frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.012187 hold_slack_ns=0.004283 power_mw=144.76 cell_area_um2=19256
+    SIGNOFF PASS mactx_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its drop was 0.399% on VDD and 0.357% on VSS (at most 0.4%, estimates), and
+its mutants 26 of 30 (86.7%) and 18 of 20 in control logic. One control
+survivor holds ``awake_before`` at 1, which keeps ``wake`` low, so the read
+pipeline never drops its stopped slots; the bench's outputs do not change,
+since the slots that a sleep stops send idle words and change no port's state.
+A first try of this run, on the testbench of commit ``0120ad9``, was ended
+after its design check failed on ``bench/runs: 13 runs (at most 12)``; the
+resets taken while the slice sleeps then became the last part of the
+``resets`` run (commit ``989c23f``).
+
+The top's groups, each with its own ``--out``::
+
+    lock,size,structure,design,antenna,frozen,rebuilt,crossings,equiv,placement,grid
+    PASS  lock, size, structure, design, equiv, placement, crossings, grid
+    N/A   rebuilt, frozen, antenna
+    parasitics,corners,slack,electrical,record --record (7 minutes)
+    PASS  parasitics   3 of 3 items passed
+    OPEN  electrical   8 of 13 items passed
+            fail slew/func/SS: 1 pins over; worst load_slew37192/A 0.3297 ns (at most 0.32)
+            (the same at TT, 0.321 ns, and in the shift mode)
+            fail port_buffers: 18400 ports meet logic with no buffer or pad between
+    OPEN  slack        30 of 36 items passed
+            fail hold/func/FF: -0.00216 ns (at least 0), egr_data[2269] to u_slice2/egr_data[221];
+            6 of 28403 endpoints miss, by 0.004951 ns in all
+            fail hold/func/SS: -0.002052 ns (at least 0), pcs_ready[6] to u_slice6/pcs_ready;
+            2 of 28403 endpoints miss, by 0.00388 ns in all
+            (TT -0.001826 ns on the same pin, and the same three in the shift mode)
+    PASS  corners      11 of 11 items passed
+    N/A   record       3 figures were written to runs/signoff.csv, not compared
+    figures: period_ns=0.7407 setup_slack_ns=0.01696 hold_slack_ns=-0.00216
+    routing,lvs,macros (27 minutes)
+    PASS  macros, routing, lvs
+    power,ir (21 minutes)
+    PASS  power        4 of 4 items passed (each slice at the 144.8 mW of its own run)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 9.3743 % (at most 2.1), 65.6 mV at u_slice5 (178.896, 456.549)
+            fail drop/VSS: 7.3321 % (at most 2.1), 51.3 mV at u_slice7 (178.896, 90.597)
+    figures: power_mw=1182.3
+    levels,faults
+    PASS  levels       1 of 1 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    bench,coverage,gatesim,rtl,goals (24 minutes)
+    PASS  bench (13 of 13), gatesim (18 of 18), coverage, rtl, goals
+
+A first run of ``power,ir`` overlapped the slice's run, whose results were
+being written again: it counted each slice at 0 mW, read 24.2 mW in all and a
+drop of 1.42% and 0.93%, and failed on the pending row of the drop (nothing
+failed under it). It is not a result; the run above came after the slice's run
+had ended.
+
+The timing audit, with fifteen times the default time-outs (``patience =
+15``), on CPUs 11 to 14 beside the slice's run, the top's other groups and the
+test command's run, ended after 169 minutes::
+
+    clocks,sdc,constrained,exceptions (169 minutes)
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          21 of 21 items passed
+
+The top's mutants were not run as a group on this layout (the group was ended
+before it began, to leave the CPUs to the test command's run); they judge the
+RTL and the testbench, and the test command's run below gave them.
+
+The flat timing across the hierarchy (``make check-flat``) on this layout read
+setup -2.5 ps at SS (``egr_pfc_valid`` and ``egr_pfc_xoff`` into the pause
+generator's request registers), hold -5.2 ps at FF (egress into slice 2) and
++8.5 ps at SS, insertion 675.6 ps and skew 124.7 ps at SS, and skew 75.7 ps at
+FF. The project's other checks on it, run by hand: rules at both levels, SLVT
+(final netlists: slice 21.41%, top 21.18%; synthesized: 5.63% and 4.41%),
+placed timing (slice 0.0 ps, top -12.6 ps against -37 ps, met) and the
+router's results (slice met; top hold listed).
+
+The test command (``bash .ci/run``) on a clean clone of commit ``1aacca0``
+with an empty HOME ended with ``ci: every step passed`` after 84 minutes,
+beside the timing audit. Its flow built both levels' final databases and GDS
+byte for byte as the layout above (the same SHA-256 for each GDS, and the top's
+final database equal). Its mutants: slice 26 of 30 and 18 of 20 in control
+logic (pass); top 24 of 30 (80%, open, the six survivors listed in the pending
+list) and 15 of 20 in control logic (75%, pass). Its idle power ratio was 3.07%
+(estimate), its placed timing met at both levels (top -12.6 ps against
+-37 ps), and the router's results and flat timing were as above, each open
+item under its pending row.
+
 Both levels, layout of commit 89d3a07
 -------------------------------------
 

@@ -506,3 +506,39 @@ the slices it moved lost hold at SS, while the egress inputs of the slices that
 were already latest at FF kept their miss. The latest tap is no slack target,
 so the stage stays in the flow but off (``TAP_TRIM = 1`` turns it on). A trim
 would need the slack of the paths at each tap's pins as its measure.
+
+Layout of commit 1ac051d
+------------------------
+
+The slice laid out again on the RTL of commit ``0120ad9``, its egress inputs
+keeping 46 ps of hold at FF instead of 40 (see the ECO record). The top's
+clock round balanced the taps at SS to 360.4 to 375.1 ps with 13 spine delays,
+slice 2's ``clk_gated`` (375.1 ps), slice 6's ``clk`` (373.5 ps) and slice 0's
+``clk`` (373.1 ps) the latest, and the hold round's centering added one delay
+before a tree. The flow's final report, one corner a session, read setup
++3.7 ps at SS and hold -7.2 ps at SS and -7.8 ps at FF. A probe of the final
+database (the flow's timer, not kept) listed the worst hold paths at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - hold at FF
+   * - ``egr_data[2269]`` into slice 2 (egress, ``clk_gated``)
+     - -7.8 ps
+   * - ``pcs_ready[6]`` into slice 6 (``clk``)
+     - -7.0 ps
+   * - ``pcs_ready[0]`` into slice 0 (``clk``)
+     - -6.9 ps
+   * - ``pcs_data[7214]`` out of slice 7, the worst PCS output
+     - -0.7 ps
+
+So the register tree has no room left to move: the PCS outputs of slice 7
+would lose what the inputs of slices 0, 2 and 6 gain. The slice keeps no hold
+margin of its own at ``pcs_ready`` (28.8 ps at FF and 61.1 ps at SS in the
+slice's own final timing, against 46 ps kept at the egress inputs), and the
+six more picoseconds at the egress inputs did not show at the top, since the
+taps moved with the new slice. Sign-off read hold -2.2 ps at FF (egress into
+slice 2) and -2.1 ps at SS (``pcs_ready`` into slice 6); see the sign-off
+record. Not tried on this layout: a hold margin at the slice's ``pcs_ready``
+input, and a trim of the taps by the slack at their pins.
